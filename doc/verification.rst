@@ -183,11 +183,11 @@ given by ``+test=NAME``. The findings named below are those of the design
 review.
 
 workload
-    Realistic emission tables and penalties, then 16 bursts of 256 pulses on 4
-    wells in turn inside the throughput window. Each well starts fresh and is
-    then resumed 32 pulses back, records come in every cycle and
-    ``call_ready`` stays high. A 40-pulse last burst for each well follows,
-    then ``Q 2000`` for the idle power window (finding 15).
+    Realistic emission tables and penalties, then a fresh 256-pulse burst on
+    each of 4 wells. The throughput window then holds 16 bursts of 256 pulses
+    on the 4 wells in turn, each resumed 32 pulses back, with records in every
+    cycle and ``call_ready`` high. A 40-pulse last burst for each well
+    follows, then ``Q 2000`` for the idle power window (finding 15).
 
 basic
     Bursts of 1, 2, 3, 5 and 40 pulses, overlap at positions 0 and 1 and on a
@@ -260,7 +260,7 @@ The generator printed these figures for the committed files.
 ========== ======= ===== ======== ========================
 Case       Records Words Segments Maximum candidate spread
 ========== ======= ===== ======== ========================
-workload   4,623   3,744 1        435
+workload   5,647   4,640 1        435
 basic      248     156   1        333
 errors     436     312   1        464
 config     350     376   1        589
@@ -272,9 +272,10 @@ random1    3,008   1,784 4        445
 random2    3,000   1,596 4        585
 ========== ======= ===== ======== ========================
 
-In the workload window 3,712 of the 4,096 records are new pulses, so the
-throughput figure can reach at most 0.906. The workload run should take about
-6,800 cycles, most of them the 4,256 pulses and the 2,000 idle cycles.
+In the workload window 3,584 of the 4,096 records are new pulses, so the
+throughput figure can reach at most 0.875 (224 new pulses in 256 cycles). The
+workload run takes about 7,900 cycles, most of them the 5,280 pulses and the
+2,000 idle cycles.
 
 Limits of the cases
 -------------------

@@ -325,17 +325,20 @@ def workload():
     case.valid_gaps(0)
     case.call_stalls(0)
 
-    # Run 256-pulse bursts that repeat 32 pulses
+    # Open every well with a fresh burst
+    for well in wells:
+        case.burst(well, streams[well], 0, 256, overlap={224}, fresh=True, new_from=0)
+
+    # Measure over resumed 256-pulse bursts that repeat 32 pulses
     case.window(True)
-    for round_number in range(4):
+    for round_number in range(1, 5):
         for well in wells:
-            case.burst(well, streams[well], 224 * round_number, 256, overlap={224},
-                       fresh=round_number == 0, new_from=0 if round_number == 0 else 32)
+            case.burst(well, streams[well], 224 * round_number, 256, overlap={224}, new_from=32)
     case.window(False)
 
     # Close every well without overlap
     for well in wells:
-        case.burst(well, streams[well], 224 * 4, 40, new_from=32)
+        case.burst(well, streams[well], 224 * 5, 40, new_from=32)
     case.quiet(2000)
     case.end()
     return case
