@@ -304,8 +304,9 @@ it is low, ``rec_ready`` and ``call_valid`` are low. Reset clears every
 pipeline stage, buffer and counter, closes any open burst without calls,
 drops the calls and responses not yet sent, removes every snapshot, and sets
 the registers to their reset values. It keeps the emission tables, except
-that a table write accepted in the 8 cycles before ``rst_n`` falls may be
-lost.
+that a table write still inside the block when ``rst_n`` falls may be lost. A
+write is inside the block from its transfer until 8 cycles after every record
+accepted before it has left the record buffer.
 
 After ``rst_n`` rises the block raises ``rec_ready`` within 4 cycles. A record
 offered in the first cycle after reset is accepted when ``rec_ready`` rises.
@@ -314,7 +315,11 @@ Throughput
 ----------
 
 The block takes one pulse a cycle within a burst. A well switch costs one
-cycle, and a burst may wait up to three cycles for the traceback of the burst
-two before it. With 256-pulse bursts that repeat 32 pulses, ``call_ready``
-held high and records offered in every cycle, at least 0.85 new pulses are
-accepted per cycle.
+cycle, or two where the last pulse before it carries ``overlap``. The first
+pulse of a burst also waits until the traceback of the burst two before it has
+nearly finished, because both use one survivor bank. Traceback reads one
+position a cycle, so this wait is zero behind a burst in between that is as
+long as the traced one, and grows where that burst is shorter or where
+``call_ready`` is low. With 256-pulse bursts that repeat 32 pulses,
+``call_ready`` held high and records offered in every cycle, at least 0.85 new
+pulses are accepted per cycle.

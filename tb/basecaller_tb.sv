@@ -458,6 +458,7 @@ module basecaller_tb;
       waited = waited + 1;
     end
     waiting = 1'b0;
+    cycles_without_progress = 0;
     drained = 1'b1;
     $display("bench: drained at cycle %0d, segment %0d has %0d calls and %0d response words, %0d words to come",
              cycle, segment, segment_calls, segment_responses, remaining_words());
