@@ -34,6 +34,7 @@
       "+test=match",
       "+test=spread",
       "+test=stalls +seed=5",
+      "+test=bursts +seed=9",
       "+test=reset +seed=7",
       "+test=random1 +seed=1",
       "+test=random2 +seed=2"

@@ -642,6 +642,40 @@ def stalls():
     return case
 
 
+def bursts():
+    case = Case("bursts", 111)
+    rng = case.rng
+    loud = case.palette_sampler(case.palette(24, spread=250))
+    quiet = case.palette_sampler(case.palette(24, spread=12))
+
+    # Decode many short fresh bursts, so that early metrics and every state show in the calls
+    for group in range(16):
+        case.random_penalties(256)
+        sampler = loud if group % 2 else quiet
+        for _ in range(40):
+            well = rng.randrange(64)
+            stream = Stream(sampler, rng.randrange(65536))
+            case.burst(well, stream, 0, rng.randint(1, 6), fresh=rng.random() < 0.8)
+
+    # Trace long bursts behind short ones under call_ready stalls, so that the bank turn waits
+    for _ in range(10):
+        case.call_stalls(rng.choice((30, 60, 80, 90)))
+        for length in (200, rng.randint(1, 6), 64):
+            stream = Stream(loud, rng.randrange(65536))
+            case.burst(rng.randrange(64), stream, 0, length, fresh=True)
+
+    # Fill the egress with calls and responses while call_ready is mostly low
+    case.call_stalls(95)
+    for _ in range(6):
+        stream = Stream(sampler, rng.randrange(65536))
+        case.burst(rng.randrange(64), stream, 0, 12, fresh=True)
+        for _ in range(10):
+            case.read(rng.choice(LISTED))
+    case.call_stalls(0)
+    case.end()
+    return case
+
+
 def reset():
     case = Case("reset", 108)
     shapes = case.palette(6, spread=24)
@@ -844,7 +878,7 @@ def check_order(case):
 
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
-    builders = [workload, basic, errors, config, match, spread, stalls, reset,
+    builders = [workload, basic, errors, config, match, spread, stalls, bursts, reset,
                 lambda: random_case("random1", 1), lambda: random_case("random2", 2)]
     for builder in builders:
         case = builder()

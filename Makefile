@@ -1,0 +1,54 @@
+# Base caller build
+
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF_CONFIG = signoff/basecaller.toml
+NUM_CORES ?= 8
+
+.PHONY: check model-test cases cases-check bench unit smoke lint signoff-ci early signoff signoff-run clean-flow
+
+include flow/flow.mk
+
+# Run the checks that CI runs
+check:
+	tests/run_checks.sh
+
+# Test the reference model
+model-test:
+	$(PYTHON) -m pytest -q model
+
+# Regenerate the bench cases from the model
+cases:
+	$(PYTHON) model/gen_cases.py
+
+# Regenerate the cases and fail where they differ from the committed ones
+cases-check: cases
+	git diff --exit-code --stat -- tests/cases
+
+# Run the bench on the RTL with the project's own runner
+bench:
+	tb/run.sh
+
+# Run the datapath unit benches
+unit:
+	tests/unit/run.sh
+
+# Run the control smoke test
+smoke:
+	tests/smoke/run.sh
+
+# Lint the RTL
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module basecaller rtl/*.sv tb/models/*.sv tb/models/icg_cell.v
+
+# Judge the function and the bench as CI does
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci
+
+# Judge constraints and taps on the placed database
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/4_place.odb -j $(NUM_CORES)
+
+# Run the whole sign-off on the final database
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
