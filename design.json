@@ -35,6 +35,7 @@
       "+test=spread",
       "+test=stalls +seed=5",
       "+test=bursts +seed=9",
+      "+test=penalties +seed=4",
       "+test=reset +seed=7",
       "+test=random1 +seed=1",
       "+test=random2 +seed=2"

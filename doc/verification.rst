@@ -89,8 +89,8 @@ compare and its ties, saturation of the branch metric and of a counter, the
 traceback of a forced path, a resumed burst against one uninterrupted burst
 of the same pulses, the error counts and the response words.
 
-You rebuild every case with ``python3 model/gen_cases.py``. It takes a few
-seconds, is deterministic, and prints one line for each case. Before it
+You rebuild every case with ``python3 model/gen_cases.py``. It takes about half
+a minute, is deterministic, and prints one line for each case. Before it
 writes a case it checks the case as follows, and it stops with an error if
 any check fails:
 
@@ -99,6 +99,12 @@ any check fails:
   both accepted widths.
 - The match case changes under every fault of the match bits and the color
   history, and the reset case changes under ``keep_snapshots``.
+- The penalties case changes under each of the 1,024 faults that force one
+  bit of a readable penalty byte to 0 or to 1 in every penalty write. Each
+  replay starts from the fault-free model at the first write that the forced
+  bit changes, since the two models have seen the same records up to there,
+  and stops at the first word that differs. The check lists every fault that
+  leaves the words unchanged.
 - Each penalty or table write of the config case changes the calls when it
   is swapped with the pulse before it and when it is swapped with the pulse
   after it.
@@ -229,12 +235,33 @@ stalls
     ``G 10``, so that traceback stalls on ``call_ready`` and the next-but-one
     burst waits for its survivor bank (findings 9 and 11).
 
+bursts
+    Many short fresh bursts of 1 to 6 pulses on random wells, in groups that
+    each rewrite every penalty word with values up to 255, over one palette
+    of strong and one of weak emission costs. Short bursts make the start
+    metrics and the decisions of every state show in the calls. Long bursts
+    then follow short ones under ``S 30`` to ``S 90``, so that the bank turn
+    waits on a traceback that ``call_ready`` stalls, and the case ends by
+    filling the egress with calls and responses under ``S 95`` (findings 9
+    and 11).
+
 reset
     Resets 0, 1, 2, 3, 5 and 9 cycles after pulses of an open burst, after a
     read whose response is in flight and while calls are sent, with lengths
     from 4 to 30 cycles. A record follows every reset. Every register is read
     back at its reset value, and a burst resumed after a reset starts from zero
     metrics (findings 2, 3 and 4).
+
+penalties
+    Short fresh bursts of 2 to 6 pulses over a palette of 14 shapes, with
+    ``G 0`` and ``S 0``. The case is made of groups, each of which rewrites
+    every penalty word and is followed by the bursts that it needs. The
+    generator chooses the values and bursts by a seeded search so that
+    forcing any bit of any readable byte of ``P1``, ``P2`` or ``P3`` to 0 or
+    to 1 changes at least one call. Words 5 and 6 of ``P1`` and ``P2`` are
+    left out, because a match bit is 0 after a branch or a stick and these
+    words are never read, so no case can make their bits visible. That
+    leaves 64 bytes, 512 bits and 1,024 faults.
 
 random1, random2
     Random mixes of the above with seeds 1 and 2. They hold bursts of 1 to 260
@@ -267,7 +294,9 @@ config     350     376   1        589
 match      81      53    1        320
 spread     287     230   1        1,020
 stalls     2,031   1,472 1        452
+bursts     5,413   5,057 1        476
 reset      323     188   12       219
+penalties  1,110   862   1        986
 random1    3,008   1,784 4        445
 random2    3,000   1,596 4        585
 ========== ======= ===== ======== ========================
@@ -291,3 +320,7 @@ Some behavior is covered by the model tests only, or not at all.
   is decided by the testbench and not by these files.
 - Scan shift and the 4-state check after reset are run by their own scripts
   and are not part of these cases.
+- The penalties case forces a bit in the penalty value that every state
+  reads. A bit stuck in the use of one state only (one branch metric sum or
+  one add-compare-select unit) is outside the generator's fault set, and the
+  case separates only some of those.

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Base caller test case generator
 
+import bisect
 import copy
 import math
 import random
@@ -56,6 +57,30 @@ def is_table_write(record):
 
 def is_pulse(command):
     return command[0] in "RN" and command[1] >> 62 == 0
+
+
+def is_penalty_write(command):
+    return command[0] in "RN" and command[1] >> 62 == 1 and (command[1] >> 50) & 0xFFF in PENALTY_WORDS
+
+
+def replay_differs(model, commands, expected):
+    # Feed the commands and stop at the first word that differs from the expected ones
+    segment = len(model.output) - 1
+    seen = len(model.words)
+    for command in commands:
+        if command[0] in "RN":
+            model.feed(command[1])
+        elif command[0] == "X":
+            model.reset()
+        if len(model.output) - 1 != segment:
+            segment = len(model.output) - 1
+            seen = 0
+        words = model.words
+        if len(words) > seen:
+            if segment >= len(expected) or words[seen:] != expected[segment][seen:len(words)]:
+                return True
+            seen = len(words)
+    return model.output != expected
 
 
 class Stream:
@@ -311,6 +336,116 @@ class Signal:
             return color, min(127, max(16, width)), min(223, max(16, amplitude)), min(4095, ipd)
 
         return sample
+
+
+# Penalty bit faults
+
+PENALTY_BYTES = 4 * len(PENALTY_WORDS)
+LANE_BITS = 16
+
+# P1 and P2 words 5 and 6 hold the match penalties of a branch or a stick. A match bit is 0 after
+# a call with no base, so these bytes are never read and no case can make their bits visible.
+UNREAD_PENALTY_WORDS = (5, 6, 13, 14)
+
+
+def penalty_faults():
+    return [(byte, bit, level)
+            for byte in range(PENALTY_BYTES) if byte // 4 not in UNREAD_PENALTY_WORDS
+            for bit in range(8)
+            for level in (0, 1)]
+
+
+def force_bit(value, bit, level):
+    return value | 1 << bit if level else value & ~(1 << bit)
+
+
+def fault_name(fault):
+    byte, bit, level = fault
+    table = byte // 32 + 1
+    return (f"P{table} word {byte % 32 // 4} byte {byte % 4} bit {bit} stuck at {level} "
+            f"(p{table}[{8 * (byte % 32) + bit}])")
+
+
+def decode_variants(penalty, variants, pulses):
+    # Decode one fresh burst under the true penalty bytes and under every variant at once. Each
+    # variant (byte, value) runs in its own 16-bit lane of one integer, lane 0 with no change,
+    # because a scalar decode for every fault makes the search far too slow.
+    count = len(variants) + 1
+    ones = sum(1 << (LANE_BITS * lane) for lane in range(count))
+    guard = ones << (LANE_BITS - 1)
+    lanes = [value * ones for value in penalty]
+    highest = list(penalty)
+    for lane, (byte, value) in enumerate(variants, 1):
+        lanes[byte] += (value - penalty[byte]) << (LANE_BITS * lane)
+        highest[byte] = max(highest[byte], value)
+
+    def below(left, right):
+        return ((((left | guard) - right) & guard ^ guard) >> (LANE_BITS - 1)) * 0xFFFF
+
+    # Add, compare, select in every lane
+    metrics = [0] * 64
+    decisions = []
+    colors = [color for _, color in pulses]
+    for position, (emission, color) in enumerate(pulses):
+        match1 = position >= 1 and colors[position - 1] == color
+        match2 = position >= 2 and colors[position - 2] == color
+        new_metrics = [0] * 64
+        choices = [0] * 64
+        for state in range(64):
+            label0 = state >> 4
+            label1 = (state >> 2) & 3
+            label2 = state & 3
+            byte1 = 4 * (4 * (match1 and label1 in (0, 3)) + label1) + label0
+            byte2 = 32 + 4 * (4 * (match2 and label2 in (0, 3)) + label2) + label0
+            partial = emission[label0] * ones + lanes[byte1] + lanes[byte2]
+            partial_highest = emission[label0] + highest[byte1] + highest[byte2]
+            base = 4 * (state & 15)
+            for d in range(4):
+                byte3 = 64 + 4 * d + label0
+                branch = partial + lanes[byte3]
+
+                # Saturate only where some lane can pass 255
+                if partial_highest + highest[byte3] > 255:
+                    over = ((((branch | guard) - 256 * ones) & guard) >> (LANE_BITS - 1)) * 0xFFFF
+                    branch ^= (branch ^ 255 * ones) & over
+                candidate = metrics[base + d] + branch
+                if d == 0:
+                    best = candidate
+                    choice = 0
+                else:
+                    better = below(candidate, best)
+                    best ^= (best ^ candidate) & better
+                    choice ^= (choice ^ d * ones) & better
+            new_metrics[state] = best
+            choices[state] = choice
+        metrics = new_metrics
+        decisions.append(choices)
+
+    # Find the start state, the lowest on a tie
+    best = metrics[0]
+    start = 0
+    for state in range(1, 64):
+        better = below(metrics[state], best)
+        best ^= (best ^ metrics[state]) & better
+        start ^= (start ^ state * ones) & better
+
+    # Trace back each lane and compare its labels with lane 0
+    size = 2 * count
+    decision_bytes = [[choice.to_bytes(size, "little") for choice in choices] for choices in decisions]
+    start_bytes = start.to_bytes(size, "little")
+    reference = None
+    changed = []
+    for lane in range(count):
+        state = start_bytes[2 * lane]
+        labels = []
+        for position in reversed(range(len(pulses))):
+            labels.append(state >> 4)
+            state = 4 * (state & 15) + decision_bytes[position][state][2 * lane]
+        if lane == 0:
+            reference = labels
+        elif labels != reference:
+            changed.append(lane - 1)
+    return changed
 
 
 # Cases
@@ -747,6 +882,92 @@ def reset():
     return case
 
 
+def penalties():
+    case = Case("penalties", 112)
+    rng = case.rng
+    case.valid_gaps(0)
+    case.call_stalls(0)
+
+    # Write a small palette of decisive and ambiguous shapes
+    totals = []
+    for label in range(4):
+        totals.append([0 if other == label else rng.randrange(100, 200) for other in range(4)])
+        totals.append([0 if other == label else rng.randrange(20, 60) for other in range(4)])
+    for _ in range(6):
+        totals.append([rng.randrange(12) for _ in range(4)])
+    shapes = []
+    for total in totals:
+        ipd_costs = [rng.randrange(cost // 2 + 1) for cost in total]
+        wa_costs = [cost - part for cost, part in zip(total, ipd_costs)]
+        shapes.append((case.shape(wa_costs, ipd_costs), total))
+
+    def random_burst():
+        pulses = []
+        for position in range(rng.randint(2, 6)):
+            if position > 0 and rng.random() < 0.4:
+                color = pulses[-1][1] if position < 2 or rng.random() < 0.6 else pulses[-2][1]
+            else:
+                color = rng.randrange(4)
+            pulses.append((rng.randrange(len(shapes)), color))
+        return pulses
+
+    def choose_value(byte):
+        # Set or clear the bit of one open fault of the byte, with small values below it
+        targets = [fault for fault in open_faults if fault[0] == byte]
+        if not targets:
+            return rng.randrange(16)
+        _, bit, level = rng.choice(targets)
+        if level == 0:
+            return 1 << bit | rng.randrange(1 << bit)
+        return rng.randrange(1 << bit)
+
+    # Choose new penalties, then add the bursts that separate the most open faults per pulse
+    open_faults = penalty_faults()
+    for group in range(1, 25):
+        if not open_faults:
+            break
+        values = [choose_value(byte) for byte in range(PENALTY_BYTES)]
+        written = False
+        misses = 0
+        while misses < 3:
+            active = [fault for fault in open_faults if force_bit(values[fault[0]], *fault[1:]) != values[fault[0]]]
+            if not active:
+                break
+            variants = [(byte, force_bit(values[byte], bit, level)) for byte, bit, level in active]
+            best = None
+            for _ in range(32):
+                pulses = random_burst()
+                emissions = [(shapes[shape][1], color) for shape, color in pulses]
+                changed = decode_variants(values, variants, emissions)
+                score = len(changed) / (len(pulses) + 1)
+                if changed and (best is None or score > best[0]):
+                    best = (score, pulses, changed)
+            if best is None:
+                misses += 1
+                continue
+            misses = 0
+
+            # Rewrite every penalty word before the first burst of the group
+            if not written:
+                for word, address in enumerate(PENALTY_WORDS):
+                    case.write(address, pack_costs(values[4 * word:4 * word + 4]))
+                written = True
+
+            # Send the chosen burst on a fresh start
+            _, pulses, changed = best
+            well = rng.randrange(64)
+            first_index = rng.randrange(65536)
+            for position, (shape, color) in enumerate(pulses):
+                width, amplitude, ipd = case.fields(shapes[shape][0])
+                case.record(pulse_record(well, (first_index + position) & 0xFFFF, color, width, amplitude, ipd,
+                                         first=position == 0, fresh=position == 0, last=position == len(pulses) - 1))
+            separated = {active[lane] for lane in changed}
+            open_faults = [fault for fault in open_faults if fault not in separated]
+        print(f"  penalties: group {group}, {case.records} records, {len(open_faults)} faults open")
+    case.end()
+    return case
+
+
 def random_case(name, seed, total=3000):
     case = Case(name, seed)
     rng = case.rng
@@ -857,6 +1078,49 @@ def random_case(name, seed, total=3000):
 
 # Sensitivity checks
 
+def check_penalty_bits(case):
+    faults = penalty_faults()
+    expected = case.model.output
+
+    # Keep the fault-free model at the start of each run of penalty writes
+    starts = []
+    models = []
+    model = BaseCaller()
+    for position, command in enumerate(case.commands):
+        if is_penalty_write(command) and (position == 0 or not is_penalty_write(case.commands[position - 1])):
+            starts.append(position)
+            models.append(copy.deepcopy(model))
+        if command[0] in "RN":
+            model.feed(command[1])
+        elif command[0] == "X":
+            model.reset()
+
+    # Replay with the bit forced in every penalty write. Each replay starts at the last run of
+    # writes before the first one that the bit changes, because up to there the faulty model has
+    # seen exactly the records of the fault-free one, and stops at the first word that differs.
+    missed = []
+    for byte, bit, level in faults:
+        address = P1 + byte // 4
+        mask = 1 << (8 * (byte % 4) + bit)
+        commands = []
+        for command in case.commands:
+            if is_penalty_write(command) and (command[1] >> 50) & 0xFFF == address:
+                record = command[1] | mask if level else command[1] & ~mask
+                command = (command[0], record)
+            commands.append(command)
+        changed = [position for position, command in enumerate(commands) if command != case.commands[position]]
+        if not changed:
+            missed.append((byte, bit, level))
+            continue
+        start = bisect.bisect_right(starts, changed[0]) - 1
+        if not replay_differs(copy.deepcopy(models[start]), commands[starts[start]:], expected):
+            missed.append((byte, bit, level))
+    if missed:
+        names = "\n    ".join(fault_name(fault) for fault in missed)
+        raise AssertionError(f"{case.name}: {len(missed)} penalty bit faults leave the words unchanged:\n    {names}")
+    print(f"  {case.name}: each of {len(faults)} penalty bit faults changes the expected words")
+
+
 def check_faults(case, faults):
     for fault in faults:
         if replay(case.commands, fault=fault) == case.model.output:
@@ -878,7 +1142,7 @@ def check_order(case):
 
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
-    builders = [workload, basic, errors, config, match, spread, stalls, bursts, reset,
+    builders = [workload, basic, errors, config, match, spread, stalls, bursts, reset, penalties,
                 lambda: random_case("random1", 1), lambda: random_case("random2", 2)]
     for builder in builders:
         case = builder()
@@ -893,6 +1157,8 @@ def main():
             check_faults(case, [fault for fault in FAULTS if fault != "keep_snapshots"])
         if case.name == "reset":
             check_faults(case, ["keep_snapshots"])
+        if case.name == "penalties":
+            check_penalty_bits(case)
         check_order(case)
         if case.name == "spread" and case.model.max_spread != 1020:
             raise AssertionError(f"spread: maximum candidate spread {case.model.max_spread}, not 1020")

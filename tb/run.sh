@@ -15,6 +15,7 @@ runs=(
   "+test=spread"
   "+test=stalls +seed=5"
   "+test=bursts +seed=9"
+  "+test=penalties +seed=4"
   "+test=reset +seed=7"
   "+test=random1 +seed=1"
   "+test=random2 +seed=2"
