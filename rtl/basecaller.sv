@@ -1,6 +1,6 @@
 // Viterbi pulse-to-base caller
 module basecaller #(
-  parameter int METRIC_WIDTH = 12
+  parameter int METRIC_WIDTH = 11
 ) (
   input  logic        clk_core,
   input  logic        rst_n,

@@ -1,6 +1,6 @@
 // Add-compare-select array
 module bc_acs_array #(
-  parameter int METRIC_WIDTH = 12
+  parameter int METRIC_WIDTH = 11
 ) (
   input  logic                       clk,
   input  logic                       psum_load,

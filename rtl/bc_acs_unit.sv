@@ -1,6 +1,6 @@
 // Add-compare-select unit
 module bc_acs_unit #(
-  parameter int METRIC_WIDTH = 12
+  parameter int METRIC_WIDTH = 11
 ) (
   input  logic                      clk,
   input  logic                      psum_load,
@@ -19,6 +19,8 @@ module bc_acs_unit #(
   logic [3:0][7:0]              branch_metric;
   logic [3:0][METRIC_WIDTH-1:0] predecessor;
   logic [3:0][METRIC_WIDTH-1:0] candidate;
+  logic [3:0][7:0]              low_sum;
+  logic [3:0]                   low_carry;
   logic                         precedes_10;
   logic                         precedes_20;
   logic                         precedes_30;
@@ -26,44 +28,37 @@ module bc_acs_unit #(
   logic                         precedes_31;
   logic                         precedes_32;
   logic [3:0]                   select;
+  logic [1:0]                   survivor;
   logic [METRIC_WIDTH-1:0]      held_metric;
-  logic [METRIC_WIDTH-1:0]      next_metric;
 
-  function automatic logic [METRIC_WIDTH-1:0] majority(
-    input logic [METRIC_WIDTH-1:0] x,
-    input logic [METRIC_WIDTH-1:0] y,
-    input logic [METRIC_WIDTH-1:0] z
-  );
-    return (x & y) | (x & z) | (y & z);
-  endfunction
-
-  // Test bit W-1 of c(a) - c(b) = m(a) + b(a) + ~m(b) + ~b(b) + 2.
-  // The four terms are reduced in carry-save form, so the compare does not wait for the candidate adders.
+  // Test bit W-1 of c(a) - c(b). The upper bits are the metric difference corrected by the
+  // low-byte carries and borrow, so the metric part is computed while the branch metrics settle.
   function automatic logic candidate_precedes(
-    input logic [METRIC_WIDTH-1:0] metric_a,
-    input logic [7:0]              branch_a,
-    input logic [METRIC_WIDTH-1:0] metric_b,
-    input logic [7:0]              branch_b
+    input logic [METRIC_WIDTH-9:0] upper_a,
+    input logic [METRIC_WIDTH-9:0] upper_b,
+    input logic                    carry_a,
+    input logic                    carry_b,
+    input logic [7:0]              low_a,
+    input logic [7:0]              low_b
   );
-    logic [METRIC_WIDTH-1:0] term_a;
-    logic [METRIC_WIDTH-1:0] term_b;
-    logic [METRIC_WIDTH-1:0] term_c;
-    logic [METRIC_WIDTH-1:0] term_d;
-    logic [METRIC_WIDTH-1:0] sum_first;
-    logic [METRIC_WIDTH-1:0] carry_first;
-    logic [METRIC_WIDTH-1:0] sum_second;
-    logic [METRIC_WIDTH-1:0] carry_second;
-    logic [METRIC_WIDTH-1:0] total;
-    term_a = metric_a;
-    term_b = ~metric_b;
-    term_c = METRIC_WIDTH'(branch_a);
-    term_d = ~METRIC_WIDTH'(branch_b);
-    sum_first = term_a ^ term_b ^ term_c;
-    carry_first = (majority(term_a, term_b, term_c) << 1) | METRIC_WIDTH'(1);
-    sum_second = sum_first ^ carry_first ^ term_d;
-    carry_second = (majority(sum_first, carry_first, term_d) << 1) | METRIC_WIDTH'(1);
-    total = sum_second + carry_second;
-    return total[METRIC_WIDTH-1];
+    logic [8:0]              low_difference;
+    logic [METRIC_WIDTH-9:0] difference;
+    logic [METRIC_WIDTH-9:0] plus_one;
+    logic [METRIC_WIDTH-9:0] minus_one;
+    logic [METRIC_WIDTH-9:0] minus_two;
+    logic                    result;
+    low_difference = {1'b0, low_a} - {1'b0, low_b};
+    difference = upper_a - upper_b;
+    plus_one = difference + 1'b1;
+    minus_one = difference - 1'b1;
+    minus_two = difference - 2'd2;
+    case ({carry_a, carry_b, low_difference[8]})
+      3'b100:         result = plus_one[METRIC_WIDTH-9];
+      3'b000, 3'b101, 3'b110: result = difference[METRIC_WIDTH-9];
+      3'b001, 3'b010, 3'b111: result = minus_one[METRIC_WIDTH-9];
+      default:        result = minus_two[METRIC_WIDTH-9];
+    endcase
+    return result;
   endfunction
 
   // Register the partial sum
@@ -81,39 +76,41 @@ module bc_acs_unit #(
     assign branch_metric[d] = branch_sum[d][8] ? 8'hff : branch_sum[d][7:0];
 
     // Form the candidate
-    assign candidate[d] = predecessor[d] + METRIC_WIDTH'(branch_metric[d]);
+    assign {low_carry[d], low_sum[d]} = {1'b0, predecessor[d][7:0]} + {1'b0, branch_metric[d]};
+    assign candidate[d] = {predecessor[d][METRIC_WIDTH-1:8] + (METRIC_WIDTH-8)'(low_carry[d]), low_sum[d]};
   end
 
   // Compare every pair modulo 2^W
-  assign precedes_10 = candidate_precedes(predecessor[1], branch_metric[1], predecessor[0], branch_metric[0]);
-  assign precedes_20 = candidate_precedes(predecessor[2], branch_metric[2], predecessor[0], branch_metric[0]);
-  assign precedes_30 = candidate_precedes(predecessor[3], branch_metric[3], predecessor[0], branch_metric[0]);
-  assign precedes_21 = candidate_precedes(predecessor[2], branch_metric[2], predecessor[1], branch_metric[1]);
-  assign precedes_31 = candidate_precedes(predecessor[3], branch_metric[3], predecessor[1], branch_metric[1]);
-  assign precedes_32 = candidate_precedes(predecessor[3], branch_metric[3], predecessor[2], branch_metric[2]);
+  assign precedes_10 = candidate_precedes(predecessor[1][METRIC_WIDTH-1:8], predecessor[0][METRIC_WIDTH-1:8], low_carry[1], low_carry[0], low_sum[1], low_sum[0]);
+  assign precedes_20 = candidate_precedes(predecessor[2][METRIC_WIDTH-1:8], predecessor[0][METRIC_WIDTH-1:8], low_carry[2], low_carry[0], low_sum[2], low_sum[0]);
+  assign precedes_30 = candidate_precedes(predecessor[3][METRIC_WIDTH-1:8], predecessor[0][METRIC_WIDTH-1:8], low_carry[3], low_carry[0], low_sum[3], low_sum[0]);
+  assign precedes_21 = candidate_precedes(predecessor[2][METRIC_WIDTH-1:8], predecessor[1][METRIC_WIDTH-1:8], low_carry[2], low_carry[1], low_sum[2], low_sum[1]);
+  assign precedes_31 = candidate_precedes(predecessor[3][METRIC_WIDTH-1:8], predecessor[1][METRIC_WIDTH-1:8], low_carry[3], low_carry[1], low_sum[3], low_sum[1]);
+  assign precedes_32 = candidate_precedes(predecessor[3][METRIC_WIDTH-1:8], predecessor[2][METRIC_WIDTH-1:8], low_carry[3], low_carry[2], low_sum[3], low_sum[2]);
 
   // Pick the survivor, lowest d on ties
   assign select[0] = !precedes_10 & !precedes_20 & !precedes_30;
   assign select[1] = precedes_10 & !precedes_21 & !precedes_31;
   assign select[2] = precedes_20 & precedes_21 & !precedes_32;
   assign select[3] = precedes_30 & precedes_31 & precedes_32;
+  assign survivor = {select[2] | select[3], select[1] | select[3]};
 
-  // Fold the step into the survivor mux, so that the load and hold selection stays off the loop
+  // Keep the load and hold selection off the loop
   assign held_metric = load ? load_metric : metric;
-  assign next_metric = ({METRIC_WIDTH{step & select[0]}} & candidate[0])
-                     | ({METRIC_WIDTH{step & select[1]}} & candidate[1])
-                     | ({METRIC_WIDTH{step & select[2]}} & candidate[2])
-                     | ({METRIC_WIDTH{step & select[3]}} & candidate[3])
-                     | ({METRIC_WIDTH{!step}} & held_metric);
 
+  // Fold the step into the one-hot survivor mux
   always_ff @(posedge clk) begin
-    metric <= next_metric;
+    metric <= ({METRIC_WIDTH{step & select[0]}} & candidate[0])
+            | ({METRIC_WIDTH{step & select[1]}} & candidate[1])
+            | ({METRIC_WIDTH{step & select[2]}} & candidate[2])
+            | ({METRIC_WIDTH{step & select[3]}} & candidate[3])
+            | ({METRIC_WIDTH{!step}} & held_metric);
   end
 
   // Record the decision
   always_ff @(posedge clk) begin
     if (step) begin
-      decision <= {select[2] | select[3], select[1] | select[3]};
+      decision <= survivor;
     end
   end
 

@@ -1,6 +1,6 @@
 // Metric snapshot store
 module bc_metric_store #(
-  parameter int METRIC_WIDTH = 12
+  parameter int METRIC_WIDTH = 11
 ) (
   input  logic                       clk,
   input  logic                       l_snapshot_read,

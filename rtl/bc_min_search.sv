@@ -1,6 +1,6 @@
 // Minimum metric search
 module bc_min_search #(
-  parameter int METRIC_WIDTH = 12
+  parameter int METRIC_WIDTH = 11
 ) (
   input  logic                       clk,
   input  logic                       rst_n,

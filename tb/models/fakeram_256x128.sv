@@ -12,7 +12,8 @@ module fakeram_256x128 (
 
   integer word;
 
-  // Read the old word, then overwrite it
+  // Read the old word, then overwrite it.
+  // An unknown write enable or address turns every word to X, as in the kit model.
   always @(posedge clk) begin
     if (ce_in) begin
       rd_out <= memory[addr_in];

@@ -33,7 +33,7 @@ run_bench() {
     for parameter in $parameters; do
       compile_parameters="$compile_parameters -G$parameter"
     done
-    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$jobs" --top-module "$top" \
+    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --unroll-count 4 -j "$jobs" --top-module "$top" \
       -Mdir "$work" -o bench $compile_parameters "$@" > "$log" 2>&1 \
       && "$work/bench" $plusargs >> "$log" 2>&1 || status=1
   fi
