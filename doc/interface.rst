@@ -218,7 +218,7 @@ and ``m2 = 0`` and the second has ``m2 = 0``.
 Add, compare, select
 ~~~~~~~~~~~~~~~~~~~~
 
-Path metrics are ``W = 12`` bits wide and computed modulo ``2^W``. A value
+Path metrics are ``W = 11`` bits wide and computed modulo ``2^W``. A value
 ``x`` precedes ``y`` when bit ``W-1`` of ``(x - y) mod 2^W`` is 1. For each
 state ``s`` the candidates are ``c(d) = (M[p(s,d)] + b(s,d)) mod 2^W``. The new
 metric ``M'[s]`` is the candidate that no other candidate precedes, and its

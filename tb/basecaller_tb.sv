@@ -103,6 +103,7 @@ module basecaller_tb;
   bit window_stalled;
   int window_new_records;
   int window_records;
+  int window_switches;
   int window_first_cycle;
   int window_last_cycle;
 
@@ -406,6 +407,7 @@ module basecaller_tb;
       window_last_cycle = cycle;
       window_records = window_records + 1;
       if (is_new) window_new_records = window_new_records + 1;
+      if (record[63:62] == 2'd0 && record[55]) window_switches = window_switches + 1;
     end
     if (records_sent % PROGRESS_REPORT_RECORDS == 0) begin
       $display("bench: cycle %0d, %0d records in, %0d calls and %0d response words out", cycle, records_sent, calls_received, responses_received);
@@ -522,12 +524,14 @@ module basecaller_tb;
   // Open or close the throughput window
   task automatic set_window(input int open);
     real figure;
+    int lost_cycles;
     if (open != 0) begin
       if (window_open) fail("window opened twice");
       window_open = 1'b1;
       window_stalled = (withhold_percent != 0) || (stall_percent != 0);
       window_records = 0;
       window_new_records = 0;
+      window_switches = 0;
       $display("FIGURE load_start_ns %0.3f", $realtime);
       return;
     end
@@ -545,6 +549,14 @@ module basecaller_tb;
     // Judge throughput only under full load
     if (!window_stalled && figure < MIN_NEW_PULSES_PER_CYCLE) begin
       deferred_failure = $sformatf("throughput %0.4f new pulses per cycle is below %0.2f", figure, MIN_NEW_PULSES_PER_CYCLE);
+      $display("bench: %s", deferred_failure);
+    end
+
+    // Allow one lost cycle a well switch under full load, as the interface specification states for equal bursts
+    lost_cycles = window_last_cycle - window_first_cycle + 1 - window_records;
+    $display("bench: window lost %0d cycles over %0d well switches", lost_cycles, window_switches);
+    if (!window_stalled && lost_cycles > window_switches) begin
+      deferred_failure = $sformatf("window lost %0d cycles over %0d well switches", lost_cycles, window_switches);
       $display("bench: %s", deferred_failure);
     end
   endtask
@@ -676,6 +688,7 @@ module basecaller_tb;
     window_stalled = 1'b0;
     window_new_records = 0;
     window_records = 0;
+    window_switches = 0;
     window_first_cycle = 0;
     window_last_cycle = 0;
     first_reset_edges = 0;
