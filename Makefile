@@ -46,8 +46,8 @@ signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/ci
 
 # Judge constraints and taps on the placed database
-early: place
-	signoff run $(SIGNOFF_CONFIG) --early build/flow/4_place.odb -j $(NUM_CORES)
+early: place-global
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/4_1_global.odb -j $(NUM_CORES)
 
 # Run the whole sign-off on the final database
 signoff-run:

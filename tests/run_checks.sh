@@ -39,7 +39,7 @@ step "cases equal their generator" make --no-print-directory cases-check
 step "function sign-off" verdict build/check/function.log make --no-print-directory signoff-ci
 step "flow through placement" flow/ci_place.sh
 step "early sign-off of the placed database" verdict build/check/early.log \
-  signoff run signoff/basecaller.toml --early build/flow/4_place.odb -j 8
+  signoff run signoff/basecaller.toml --early build/flow/4_1_global.odb -j 8
 step "floorplan check fails on bad inputs" python3 tests/flow/test_check_floorplan.py
 
 echo "check: finished in $(( $(date +%s) - start )) s"

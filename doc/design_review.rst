@@ -1,0 +1,172 @@
+Base caller design review
+=========================
+
+The plan was reviewed against the requirements before design work started,
+by readers who had no part in writing it. They worked concrete cases through
+it (area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards) and reported only faults that a case could show. The plan was then
+fixed. Rows 1 to 15 come from that review, and rows 16 and 17 from a second
+reading of the fixed plan. No requirement was eased.
+
+A serious fault gives wrong calls, breaks the port protocol or misses a
+target. A minor fault is a wrong figure or a weaker rule in the plan. The last
+column names the testbench run (``+test=NAME``) or the flow check that must
+show the case closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 32 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Pulses I(A), S(A), B(G), then a pulse of color A. A state of label and
+       last two bases still knows A as the last base, while the label history
+       holds only B and S.
+     - serious (forced)
+     - None possible, because a base history gives 4, 16 or 64 predecessors
+       by label and no fixed radix-4 array can hold it. The label history
+       stays, and ``m1``, ``m2`` restore the base context through P1 and P2.
+       The interface specification states the departure (section Decoder).
+     - ``+test=match`` against the reference model
+   * - 2
+     - Write P1[0][0] = 200, let the block idle, then hold ``rst_n`` low. The
+       configuration gate stays closed and P1[0][0] keeps 200, and a valid
+       flop that powers up at 1 sends a phantom pulse on.
+     - serious
+     - Each gate enable is ORed with the reset register. The minimum reset
+       length counts that register, the gate's latch and the ports (the
+       plan, section Reset).
+     - ``+test=reset`` (read-back of every register after reset in
+       mid-traffic and after configuration writes), gate-level runs from
+       random starts, four-state Icarus run after reset
+   * - 3
+     - ``rst_n`` falls before edge t with ``rec_valid`` high. The ready
+       register still holds 1, the record transfers at t, and the same edge
+       clears the buffer that took it.
+     - serious
+     - ``rec_ready`` is its register ANDed with the raw ``rst_n``, and
+       ``rst_n`` has an input delay that fits the ``rec_ready`` budget.
+     - ``+test=reset`` (reset with ``rec_valid`` high in each phase of a
+       transfer, a record offered in the first cycle after reset), the
+       testbench's protocol check, sign-off port timing
+   * - 4
+     - Word 1 of a read response transfers at edge c, ``call_ready`` is low
+       at c+1 and reset starts at c+2. Word 2 is lost, and a receiver that
+       pairs words by position is off by one from then on.
+     - serious
+     - The two words carry types of their own and are always sent back to
+       back. The receiver drops a first word that is not followed by its
+       second (interface specification, section Response words).
+     - ``+test=reset`` and ``+test=config`` (reset and ``call_ready`` stalls
+       between the two words, then more reads)
+   * - 5
+     - Counting the units (256 prefix adders, six compares a state, 256
+       saturating P3 adds, hold buffers at 1,152 SRAM inputs) gives about
+       58,000 cells, not 48,000. A 210 x 131 um die then starts near 52%
+       utilization instead of 48%.
+     - serious
+     - ``METRIC_WIDTH`` is set from the trial synthesis area by unit, then
+       the outline, and the macro columns move with it. The plan's die is an
+       estimate until then.
+     - Trial synthesis report by unit, the CI floorplan check of
+       utilization at the first placement
+   * - 6
+     - The compare works on candidates, not metrics. Candidates spread by up
+       to 765 + 255 = 1,020, which leaves 4 counts at 11 bits.
+     - minor
+     - The plan quotes the candidate bound of 1,020.
+     - ``+test=spread`` at the chosen ``METRIC_WIDTH``, against the model
+   * - 7
+     - Pulses 500, 501, 503 in one burst. Call indexes come from the first
+       index, so the third call carries 502 and nothing reports the loss.
+     - minor
+     - Indexes must be consecutive within a burst, and ingress counts a gap
+       in ``err_gap``.
+     - ``+test=errors``
+   * - 8
+     - Stream A, B, penalty write, C. A write applied at decode reaches B,
+       which is ahead of it.
+     - minor
+     - Penalty writes and reads travel in a pipeline slot and act at stage P.
+     - ``+test=config`` (penalty writes and reads between pulses, each call
+       checked against the model)
+   * - 9
+     - A table read or a traceback read is stalled. The kit model gives X on
+       ``rd_out`` a cycle after ``ce_in`` falls, so the stalled stage uses a
+       wrong word.
+     - minor
+     - SRAM data is used in the cycle after its read, and a read that a stall
+       hits is repeated. The project's SRAM models overwrite on a write and
+       give X after a cycle without a read.
+     - ``+test=stalls`` (``call_ready`` and bank stalls mid-burst),
+       ``+test=random1``, ``+test=random2``
+   * - 10
+     - A 300-pulse burst wraps onto survivor addresses 0 to 43, and a
+       ``first`` inside an open burst leaves it open for good.
+     - minor
+     - A burst closes at its 256th pulse or at a new ``first``. Pulses with
+       no open burst are dropped. Each case is counted.
+     - ``+test=errors`` (overrun, missing ``last``, orphan pulse)
+   * - 11
+     - Colors written at decode overwrite positions 0 to 4 of burst k while
+       its traceback still reads them.
+     - minor
+     - Colors are written at stage W with the decision word, under the
+       survivor bank schedule.
+     - ``+test=workload`` and ``+test=stalls`` (back-to-back 256-pulse
+       bursts through the bank stall, calls against the model)
+   * - 12
+     - fakeram7_64x256 is 33.25 um wide but had a 33 um slot, with no room
+       for its 521 pins and their hold buffers.
+     - minor
+     - Slots of 33.25 um and a 10 um pin channel on the pin edge of each
+       metric bank (the plan, section Pin channels).
+     - CI floorplan check (macro orientation, keep-outs), congestion map of
+       the first placement
+   * - 13
+     - With the partial sums registered in the branch metric unit, the P3
+       add and the ACS step form a 900 ps path between two gated subtrees.
+     - minor
+     - The partial-sum registers sit in each ACS unit behind the ACS gate.
+       The timing budgets list this path and the skew between gated
+       regions.
+     - Placed timing at SS by path group (loop, partial sum to candidate),
+       sign-off timing
+   * - 14
+     - Hold was planned at FF only, while sign-off checks hold at each
+       corner.
+     - minor
+     - Hold is repaired and checked at SS and FF.
+     - Sign-off timing in ``func`` and ``shift`` at both corners
+   * - 15
+     - The minimum search, store control and egress stay clocked at idle.
+       With their 1,080 flops at the plan's count, the plan's idle bound
+       rises from 5% to about 30% of full load.
+     - minor
+     - Each region has a gate, and only an always-on list of about 100 flops
+       keeps the clock. The plan derives its idle share.
+     - The project's idle power script (idle against full-load cell power
+       with the workload's activity)
+   * - 16
+     - A burst resumes from a snapshot. Its first two pulses form ``m1`` and
+       ``m2`` from the colors of the pulses one and two back, which the
+       snapshot did not keep, so they compare against another well's colors.
+     - serious
+     - Each well keeps 6 bits of color history in flip-flops (two colors and
+       a presence bit for each), saved and restored with the snapshot. A
+       fresh burst starts with none.
+     - ``+test=match``
+   * - 17
+     - ``call_valid`` is high with a call waiting when ``rst_n`` falls. Only
+       ``rec_ready`` was ANDed with ``rst_n``, so the call port could still
+       transfer a word during reset.
+     - serious
+     - ``call_valid`` is ANDed with the raw ``rst_n`` as well. The input
+       delay of ``rst_n`` is set by the tighter of the two paths, which is
+       the one to ``call_valid`` across the die.
+     - ``+test=reset``, the testbench's protocol check

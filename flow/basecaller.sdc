@@ -1,0 +1,100 @@
+# Base caller constraints
+
+# Pick the mode
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode func
+}
+if {$mode ni {func shift}} {
+  error "basecaller.sdc: unknown mode $mode"
+}
+
+# Clock
+if {$mode eq "shift"} {
+  set period 10000
+} else {
+  set period 1111
+}
+create_clock -name clk_core -period $period [get_ports clk_core]
+set_clock_uncertainty -setup 33 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks clk_core]
+}
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Derate the SRAMs twice as much, because their Liberty is a typical view only.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
+
+# Drive every input, clock included
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+
+# Load the pulse record interface
+set_load 4 [get_ports rec_ready]
+
+# Load the base call interface
+set_load 12 [get_ports {call_valid call_data[*]}]
+
+# Load the scan outputs
+set_load 4 [get_ports {scan_out[*]}]
+
+# Keep scan_en low in func, so that the scan inputs of the flops and the test
+# enables of the clock gates are not timed as functional paths.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Keep scan_en high in shift, so that only the chains carry data and every
+# clock gate stays open while the chains shift.
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# Measure port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_core]
+
+# Pulse records in, west edge
+set_input_delay {*}$outside -max 445 [get_ports {rec_valid rec_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {rec_valid rec_data[*]}]
+set_output_delay {*}$outside -max 500 [get_ports rec_ready]
+set_output_delay {*}$outside -min 0 [get_ports rec_ready]
+
+# Base calls out, east edge
+set_input_delay {*}$outside -max 555 [get_ports call_ready]
+set_input_delay {*}$outside -min 0 [get_ports call_ready]
+set_output_delay {*}$outside -max 610 [get_ports {call_valid call_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {call_valid call_data[*]}]
+
+# Reset, west edge. rec_ready and call_valid are both ANDed with the raw
+# rst_n, so its delay is set by the tighter of the two output budgets.
+# rst_n to rec_ready stays at the west edge and has 1111 - 500 - 33 = 578 ps,
+# less about 40 ps for the buffers and the AND.
+# rst_n to call_valid crosses the die, about 300 um, and has
+# 1111 - 610 - 33 = 468 ps. The repeated wire takes about 0.7 ps/um at SS with
+# the late derate, 210 ps, and the buffers and the AND about 40 ps, which
+# leaves 218 ps. 180 ps is set, so that routing and the tree have 38 ps.
+set_input_delay {*}$outside -max 180 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# Scan ports get 20% of the period on each side of the tester or the
+# neighbouring block. In func the chains are idle but the scan inputs of the
+# flops are still checked, so the same share of the short period applies.
+set scan_share [expr {0.2 * $period}]
+set_input_delay {*}$outside -max $scan_share [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max $scan_share [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+if {$mode eq "shift"} {
+  set_input_delay {*}$outside -max $scan_share [get_ports scan_en]
+  set_input_delay {*}$outside -min 0 [get_ports scan_en]
+}

@@ -1,0 +1,54 @@
+#!/usr/bin/env python3
+# Bad floorplan inputs
+import argparse
+import os
+import re
+
+
+# Turn metric bank 0 to R180
+def rotate_macro(text):
+    pattern = re.compile(r"(- u_metric_store/g_bank\\\[0\\\]\.u_sram/u_macro fakeram7_64x256\s+\+ (?:FIXED|PLACED) \( -?\d+ -?\d+ \) )N( ;)")
+    text, count = pattern.subn(r"\1S\2", text)
+    assert count == 1, "metric bank 0 not found"
+    return text
+
+
+# Move call_valid to the west edge
+def move_pin(text):
+    section = re.search(r"^PINS \d+ ;.*?^END PINS", text, re.S | re.M)
+    pins = section.group(0)
+    entry = re.search(r"- call_valid \+ NET call_valid.*?;", pins, re.S)
+    moved = re.sub(r"\+ PLACED \( (-?\d+) (-?\d+) \) (\S+)", lambda match: "+ PLACED ( 0 %s ) E" % match.group(2), entry.group(0))
+    assert moved != entry.group(0), "call_valid is not placed"
+    return text.replace(pins, pins.replace(entry.group(0), moved))
+
+
+# Move the last flop of chain 7 to chain 0, leaving them at least two apart
+def unbalance_chains(lines):
+    entries = [line.split() for line in lines if line.strip() and not line.startswith("#")]
+    moved = [entry for entry in entries if entry[0] == "7"][-1]
+    moved[0] = "0"
+    moved[1] = str(sum(1 for entry in entries if entry[0] == "0"))
+    return ["# chain position instance\n"] + [" ".join(entry) + "\n" for entry in entries]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_path", default="build/flow/4_place.def")
+    parser.add_argument("--chains", default="build/flow/scan_chains.txt")
+    parser.add_argument("--out", default="build/flow/tests")
+    arguments = parser.parse_args()
+    os.makedirs(arguments.out, exist_ok=True)
+
+    text = open(arguments.def_path).read()
+    with open(os.path.join(arguments.out, "rotated_macro.def"), "w") as output:
+        output.write(rotate_macro(text))
+    with open(os.path.join(arguments.out, "moved_pin.def"), "w") as output:
+        output.write(move_pin(text))
+    with open(os.path.join(arguments.out, "unbalanced_chains.txt"), "w") as output:
+        output.writelines(unbalance_chains(open(arguments.chains).readlines()))
+    print("make_bad_inputs: wrote the bad inputs to " + arguments.out)
+
+
+if __name__ == "__main__":
+    main()
