@@ -1,11 +1,11 @@
 Base caller design review
 =========================
 
-The plan was reviewed against the requirements before design work started,
-by readers who had no part in writing it. They worked concrete cases through
-it (area and pin counts against the floorplan, timing budgets across
-boundaries and corners, the clock and power plans, and the design's own
-hazards) and reported only faults that a case could show. The plan was then
+The plan was reviewed against the requirements before design work started.
+The review worked concrete cases through it (area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards) and kept only faults that a case could
+show. The plan was then
 fixed. Rows 1 to 15 come from that review, and rows 16 and 17 from a second
 reading of the fixed plan. No requirement was eased.
 
@@ -170,3 +170,13 @@ show the case closed.
        delay of ``rst_n`` is set by the tighter of the two paths, which is
        the one to ``call_valid`` across the die.
      - ``+test=reset``, the testbench's protocol check
+
+Status
+------
+
+Every bench run named in the last column passes on the RTL (``signoff run
+--only bench``, and ``tb/run.sh``: 12 passed, 0 failed). The floorplan check
+and the trial synthesis report by unit pass at placement (run
+place_select_w11). Gate-level runs from random starts, the four-state Icarus
+run, sign-off port timing and hold at SS and FF have not been run yet,
+because the flow stops after placement in this revision.

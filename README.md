@@ -1,0 +1,86 @@
+# jackdaw-PBC base caller
+
+The base caller is the 64-state Viterbi pulse-to-base caller of one quadrant of
+a real-time sequencing analysis chip. It takes the pulse records of its
+quadrant's pulse detector on a 64-bit valid/ready stream, decodes each burst of
+pulses of one well with an add-compare-select array of 64 states, keeps a
+metric snapshot of each of 64 wells so that the next burst resumes where the
+last one overlapped, traces the survivors back from the best state, and sends
+one 32-bit call word for every pulse. Configuration records in the same stream
+write the emission tables and the penalty and control registers and are read
+back on the call stream. The block is flat on ASAP7 with seven SRAM macros and
+is timed at 900 MHz (`clk_core`, 1,111 ps) at SS 0.63 V 100 C.
+
+![Placed design: macros and placement density](runs/place.png)
+
+The design is not signed off. It has been carried through synthesis,
+floorplan, power grid, scan and placement; the clock tree, routing, GDS and
+the full sign-off run are still open.
+
+## Targets and results
+
+Each figure names the run that gave it. The run table and the records of the runs are under `runs/`.
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Clock, func mode | 1,111 ps at SS with OCV | setup WNS -23.0 ps after placement, ideal clocks | place_select_w11 (a447696) |
+| Hold, every corner | no violation | -11.3 ps at FF after placement, before hold repair | place_select_w11 |
+| ACS loop | single cycle, no exception | single cycle, +63.9 ps after placement | place_select_w11 |
+| Throughput | at least 0.85 new pulses per cycle | 0.8716 | bench `+test=workload` (adbc420) |
+| Pulse records in | input 445 ps, ready out 500 ps | in the SDC; +21.2 ps worst port path after placement | place_select_w11 |
+| Base calls out | output 610 ps, ready in 555 ps | in the SDC; +21.2 ps worst port path after placement | place_select_w11 |
+| Outline | 1.6:1, 48% starting utilization | 269.838 x 169.560 um, 48% at floorplan, 50.4% placed | place_select_w11 |
+| Cells | 96,000 planned (at most 144,000 synthesized) | 121,913 synthesized | place_select_w11 |
+| Layers | M1-M7 signal, M8-M9 power | set in the flow; not yet routed | |
+| Static IR drop | 2.5% per rail | not measured | |
+| SLVT share | at most 25% of cells | 0.9% after placement repair | place_select_w11 |
+| Idle power | at most 15% of full load | not measured | |
+| Bench, coverage, mutants | pass | 12 runs pass, coverage and mutants pass | `signoff --only bench,coverage,mutants` (adbc420) |
+
+`METRIC_WIDTH` is 11, the narrower of the accepted widths, because it comes
+nearer the planned cell count. The candidate spread of 1,020 still fits the
+modulo compare at 11 bits, and the `spread` case drives it.
+
+## Using the repository
+
+The test command, which CI runs, is
+
+    make check
+
+It runs the reference model's tests, regenerates the bench cases and compares
+them with the committed ones, runs `signoff` on the design, bench, coverage
+and mutants, runs the flow through global placement with its own checks, runs
+`signoff --early` on the placed database, and tests the floorplan check on bad
+inputs. It ends in a line `N passed, N failed`.
+
+Other targets:
+
+| Target | What it does |
+|---|---|
+| `make bench` | All bench runs on the RTL with the project's Verilator runner |
+| `make unit` | Unit benches of the datapath modules |
+| `make place` | Synthesis, floorplan, power grid, scan and placement with repair |
+| `make signoff-run` | The whole sign-off run on the final database |
+
+Stages are rebuilt when the content of their inputs changes. `build/` is a
+link to a folder under `/var/cache`, made by hand and never committed.
+
+## Tools
+
+The project needs the `signoff` command installed on the machine; only its
+SIGNOFF PASS counts as signed off. It also needs OpenROAD and
+OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with
+`read_slang`, Verilator 5, Icarus Verilog, KLayout and Python 3.11 with pytest,
+which `.ci/run` installs.
+
+## Documents
+
+The documents are in `doc/`: the interface specification (ports, records,
+address map, decoder, bursts, ordering, reset, throughput), the plan (pipeline,
+clocking, floorplan, power grid and budgets), the design review of the plan
+with what covers each finding, and the verification plan (reference model,
+cases and bench).
+
+## Open items
+
+Open items of the sign-off stand in `signoff/pending` and `tb/pending`.
