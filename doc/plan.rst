@@ -9,50 +9,81 @@ survivors back from the best state when the burst ends, and sends one call word
 per pulse in falling position order. The block is flat on ASAP7 with seven SRAM
 macros and is timed at 900 MHz (``clk_core``, 1,111 ps) at SS 0.63 V 100 C. It
 has two modes, ``func`` and ``shift``, and one size parameter,
-``METRIC_WIDTH`` (12 planned, 11 accepted if trial synthesis needs the area).
-You will find everything that is seen at the ports in the interface
-specification, which this plan does not repeat.
+``METRIC_WIDTH``, which is set to 11 because that width comes nearer the
+planned cell count. The RTL also works at 12. You will find everything that is
+seen at the ports in the interface specification, which this plan does not
+repeat.
+
+Figures marked with a run name were measured in that run (see the run table).
+Run place_select_w11 is the synthesis and placement of the design before P3
+moved into the ACS array, so its figures for the configuration unit and the
+array will shift by the 128 P3 flops at the next synthesis.
 
 Units and pipeline
 ------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 52 30
+   :widths: 15 43 20 11 11
 
    * - Unit
      - Job
      - Macros
+     - Cells
+     - Area (um²)
    * - Ingress
-     - Skid buffer with lookahead, record decode, burst rules
+     - Skid buffer, record decode, burst rules, match bits, snapshot valid
+       bit and color history of each well, pipeline slots, reset register
      -
+     - 4,578
+     - 600
    * - Configuration
-     - Address decode, penalty and control registers, error counters, read
-       responses
+     - Address decode, P1 and P2 registers, control, status, error counters,
+       configuration slot, response queue and read credits
      -
+     - 6,117
+     - 721
    * - Branch metric
-     - Table reads, label sums, match bits, partial sums
+     - Label sums, selection of P1 and P2 by the match bits, 64 partial sums
      - 2 x fakeram7_256x32 (``E_wa``, ``E_ipd``)
+     - 6,301
+     - 658
    * - ACS array
-     - 64 add-compare-select units with their metric, partial-sum and
-       decision registers, load mux
+     - P3 registers and 64 add-compare-select units with their metric,
+       partial-sum and decision registers and load mux
      -
+     - 85,698
+     - 9,147
    * - Minimum search
      - 64-way modulo minimum with index, three stages
      -
+     - 9,258
+     - 994
    * - Metric store
-     - Snapshot, valid bit and color history of each well, read and write
-       schedule
+     - Bank port control, zero load for fresh bursts
      - 3 x fakeram7_64x256
+     - 804
+     - 78
    * - Survivor store
-     - Bank schedule for decision words and colors
+     - Bank port control for decision words
      - 2 x fakeram_256x128
+     - 478
+     - 50
    * - Traceback
-     - State loop, color store, call assembly
+     - Bank schedule and admission, state loop, color store, call queue and
+       call assembly
      -
+     - 8,145
+     - 1,001
    * - Egress
      - Arbiter of calls and read responses, skid buffer
      -
+     - 503
+     - 60
+
+Cells and area are those of the synthesized netlist of run place_select_w11,
+without the macros. The whole block has 121,913 cells and 13,314 um² of
+standard cells. One ACS unit takes 1,339 cells and 142.9 um².
 
 Each SRAM and each clock gate is instantiated through a wrapper module. The
 project's models of the three macro types overwrite on a write and give X on
@@ -73,57 +104,85 @@ A record leaves the ingress skid buffer into six stages.
    * - D decode
      - Decodes the record, applies the burst rules of the interface
        specification (section Bursts), counts errors, forms the table indexes
-       ``wa`` and ``q``, and schedules the snapshot read when the record opens
-       a burst.
+       ``wa`` and ``q`` and the match bits ``m1`` and ``m2`` from the color
+       history of the well, and marks a first pulse whose well has a
+       snapshot.
    * - T table read
      - Reads ``E_wa[wa]`` and ``E_ipd[q]``, one port each.
    * - L label sums
-     - Takes the two table words, forms the four label sums ``e(L0)``, and
-       forms ``m1`` and ``m2`` from the colors of the well's two previous
-       pulses.
+     - Takes the two table words and registers the four saturated label sums
+       ``e(L0)`` and the match bits. A first pulse whose well has a snapshot
+       reads it from the metric store.
    * - P partial sums
      - Forms the 64 partial sums ``e(L0) + P1[m1][L1](L0) + P2[m2][L2](L0)``,
-       saturated at 255, into registers inside the ACS units.
+       saturated at 255, into registers inside the ACS units. A first pulse
+       loads the snapshot or zero metrics into the metric registers instead
+       of a step (the well switch).
    * - A ACS step
      - Adds ``P3[d](L0)`` to the partial sum with saturation, adds the
-       predecessor metrics, compares, selects and writes the metric registers
-       through the load mux. In the cycle before a burst's first step it loads
-       the snapshot or zero metrics instead (the well switch).
+       predecessor metrics, compares, selects and writes the metric
+       registers. An overlap pulse writes the snapshot from the metrics
+       before its step.
    * - W survivor write
-     - Writes the 128-bit decision word and the pulse's color into survivor
-       bank ``k mod 2`` of burst ``k``, at address = position.
+     - Writes the 128-bit decision word into survivor bank ``k mod 2`` of
+       burst ``k`` and the pulse's color into the color store, both at
+       address = position.
 
-Because all terms are non-negative, saturating at P and again at A gives the
-same branch metric as the single saturation of the interface specification.
-SRAM read data is used in the cycle after the read. A stall holds stages D to A
-together, and a table read that a stall hits is repeated.
+Because all terms are non-negative, saturating at L, P and A gives the same
+branch metric as the single saturation of the interface specification. SRAM
+read data is used in the cycle after the read. Only stage D can hold a
+record. Once a slot leaves D it moves one stage a cycle down to W, so no read
+in the pipeline is ever stalled.
 
-A configuration record travels the same stages in a separate slot, in stream
-order with the pulses around it (see Configuration). Penalty writes act at
-stage P. P is the first stage that reads a penalty (P1 and P2 there, P3 one
-stage later in A). When a write acts, the pulse just ahead of it is in A and
-reads P3 in that cycle, before the write takes effect at the clock edge, and
-the pulses further ahead have read all their penalties already. The pulses
-behind the write read the new values. Penalty writes therefore take effect in
-stream order.
+A first pulse stays in D while one of these holds:
+
+- a pulse left D in the cycle before, because the load of stage P must not
+  meet the step of that pulse in stage A
+- an overlap pulse left D two cycles before, because its snapshot write in A
+  would fall in the cycle of the snapshot read in L
+- its survivor bank is not free (see Survivor banks and traceback)
+
+A configuration record travels the same stages in a slot of its own, in
+stream order with the pulses around it (see Configuration). Penalty writes
+act at stage P, the first stage that reads a penalty (P1 and P2 there, P3 one
+stage later in A). P1 and P2 are held in the configuration unit. P3 is held
+in the ACS array behind the ACS gate, so that its flops are placed among the
+units that read it. The configuration unit decodes the penalty word in stage
+L, so that stage P selects the word from a register, and in stage P it drives
+the array's P3 write port and reads P3 back from the array. A P3 write opens
+the ACS gate for its cycle. When a write acts, the pulse just ahead of it is
+in A and reads P3 in that cycle, before the write takes effect at the clock
+edge, and the pulses further ahead have read all their penalties already. The
+pulses behind the write read the new values. Penalty writes therefore take
+effect in stream order.
 
 ACS loop
 ~~~~~~~~
 
 The ACS step is a one-cycle loop and carries no timing exception. Each unit
-reads four predecessor metrics from across the array (64 x 4 x 12 = 3,072
-wires), adds the four branch metrics, compares the four candidates modulo
-``2^W``, selects, and passes the load mux into its metric register. Four other
-loads sit on the metric registers:
+reads four predecessor metrics from across the array, adds the four branch
+metrics, compares the four candidates modulo ``2^W``, selects, and writes its
+metric register. The predecessors ``4g`` to ``4g+3`` are shared by the four
+states with ``s mod 16 = g``, so each metric runs as one 11-bit bus to four
+units. The trellis is 64 buses, 704 nets with 2,816 loads.
 
-- the minimum search, whose first stage reads all 64 metrics in the load cycle
+The compare is built in carry-select form. A candidate is the metric plus an
+8-bit branch metric, so its upper ``W - 8`` bits are the metric's upper bits
+plus the carry out of the low byte. For each of the six pairs the unit
+subtracts the upper bits of the two metrics, and the differences minus 2,
+minus 1 and plus 1, while the branch metrics still settle. The low-byte
+carries of both candidates and the borrow of their low-byte difference then
+pick one of the four, whose top bit is the result. A one-hot select takes the
+candidate that no other precedes, the lowest ``d`` on ties. The step enable
+is folded into that select, and the snapshot load and the hold mux sit on the
+other input of the metric register, off the loop.
+
+Three other loads sit on the metric registers:
+
+- the minimum search, whose first stage reads all 64 metrics in the cycle
   after a burst's last step, while they still hold the final values
 - the snapshot write into the three metric banks at the overlap position
-- the snapshot load, which enters through the load mux
 - the scan path, which takes each flop's output to the next flop of its chain
-
-The minimum search and the bank inputs are driven from a buffer after the
-register output, so that their wires do not load the trellis net.
 
 Trellis
 -------
@@ -142,7 +201,8 @@ section Branch metrics. ``m1`` is set when ``L1`` emitted a base and the pulse
 one back has the current color, and ``m2`` likewise for ``L2`` and the pulse
 two back. The match bits are formed once a pulse, outside the loop. Because P3
 depends on ``d``, the four candidates of a state differ and each state makes
-its own decision.
+its own decision. The ACS array holds P3 grouped by label, so the 16 units of
+one label read one 32-bit register.
 
 The requirements ask for a state made of the label and the last two called
 bases. A history of bases has no fixed fan-in (a state after an incorporation
@@ -159,8 +219,9 @@ compare is correct while the candidates of one well spread by less than
 are at least 0. Each metric therefore lies between the smallest metric of
 three steps earlier and that value plus 3 x 255 = 765. A candidate adds one
 more branch metric, and candidates spread by at most 765 + 255 = 1,020. That is
-below 2,048 at 12 bits and below 1,024 at 11 bits, with 4 to spare. A fresh
-burst starts with no spread, and a loaded snapshot already meets the bound.
+below 1,024 at 11 bits, with 4 to spare, and the testbench's spread case
+reaches exactly 1,020. A fresh burst starts with no spread, and a loaded
+snapshot already meets the bound.
 
 Bursts, snapshots and survivors
 -------------------------------
@@ -169,46 +230,70 @@ Snapshots
 ~~~~~~~~~
 
 The metric store keeps one snapshot per well in three fakeram7_64x256 banks,
-addressed by well slot. A snapshot holds the 64 metrics, 768 bits at 12 bits,
-and bank ``b`` holds bits ``256b`` to ``256b+255``. The word is in array row
-order, with bits ``48g + 12k`` to ``48g + 12k + 11`` holding ``M[g + 16k]``
-(see ACS array density), so that each bank holds the rows placed beside it. At
-11 bits the word has 704 bits and bank 2 uses 192 of its 256.
+addressed by well slot. A snapshot holds the 64 metrics in state order, 704
+bits, with bits ``11s`` to ``11s+10`` holding ``M[s]``. Bank ``b`` takes bits
+``256b`` to ``256b+255`` of the word padded with zeros to 768 bits.
 
-Each well also has a valid bit and 6 bits of color history in flip-flops. The
-history is the colors of the well's pulses one and two back as ``m1`` and
-``m2`` see them, each with a presence bit. The banks are full at 12 bits, so
-the history is kept beside the valid bit. A burst with ``fresh``, or of a well
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Bank
+     - Contents
+   * - 0
+     - ``M[0]`` to ``M[22]`` and bits 2:0 of ``M[23]``
+   * - 1
+     - Bits 10:3 of ``M[23]``, ``M[24]`` to ``M[45]`` and bits 5:0 of
+       ``M[46]``
+   * - 2
+     - Bits 10:6 of ``M[46]`` and ``M[47]`` to ``M[63]`` in its low 192 bits.
+       The upper 64 bits are written as 0.
+
+Each well also has a valid bit and 6 bits of color history in flip-flops in
+ingress, 448 flops in all. The history is the colors of the well's pulses one
+and two back as ``m1`` and ``m2`` see them, each with a presence bit. It is
+saved when the overlap pulse is decoded. A burst with ``fresh``, or of a well
 without a valid snapshot, starts with zero metrics and an empty history.
 
 A snapshot is written in the cycle in which the overlap pulse is in stage A,
-from the metric registers before its step, together with the history. It is
-read in the cycle before the load of the next burst of that well. Each bank
-has one port. When a read and a write fall in the same cycle, which can happen
-only when the overlap pulse is the last pulse of its burst, the write goes
-first and the read waits one cycle. A read thus returns the last snapshot
-written.
+from the metric registers before its step. It is read when the first pulse of
+the next burst of that well is in stage L, the cycle before its load. All
+three banks share one address and one enable, and a write takes the port.
+Decode never lets a read fall in the cycle of a write (see Pipeline), so a
+read is never pushed back and always returns the last snapshot written.
 
 Survivor banks and traceback
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Burst ``k`` writes survivor bank ``k mod 2``, one decision word per step at
-address = position. The color store takes the pulse's color at the same
-address in the same cycle. It is 2 x 256 x 2 bits of flip-flops under the
-survivor bank schedule, which keeps a color until traceback has used it.
+Burst ``k`` after reset writes survivor bank ``k mod 2``, one decision word
+per step at address = position. The color store takes the pulse's color at
+the same address in the same cycle. It is 2 x 256 x 2 bits of flip-flops in
+traceback, under the same bank schedule, which keeps a color until traceback
+has used it.
 
 When burst ``k`` ends, the minimum search finds the start state in three
 stages. Traceback then reads bank ``k mod 2`` one word a cycle from the last
 position down. At each position it emits ``L0`` of its state and steps to
 ``4*(s mod 16) + d``. It sends a call for each position before the overlap
-position, or for each position when the burst has no overlap pulse. Bursts
-are traced in order, and the calls of two bursts do not interleave.
+position, or for each position when the burst has no overlap pulse, through a
+call queue of six entries into egress. A read that a full queue stalls is
+issued again. Bursts are traced in order, and the calls of two bursts do not
+interleave.
 
 Burst ``k+2`` writes the bank that traceback ``k`` reads. Its writes climb from
-address 0 while the reads descend. Burst ``k+2`` is therefore admitted to stage
-A only when its first write (address 0) cannot come before traceback ``k`` has
-read address 0. A stopped ``call_ready`` stalls traceback, and through this
-rule the ACS step and ingress.
+address 0 while the reads descend, and its first write comes five cycles after
+its first pulse is issued at D. Decode therefore issues that pulse only when
+the bank is free, which is the case when either holds:
+
+- the bank holds no burst that is still to be traced
+- traceback of the bank has fewer than six reads left, and the call queue and
+  the egress buffer together have room for every call that it still sends
+
+Only one burst at a time may be admitted to a bank under traceback. While a
+burst admitted this way waits for that traceback to finish, or traceback is in
+its last six reads, egress holds back new responses, so that they cannot take
+the room counted for calls. A stopped ``call_ready`` stalls traceback, and
+through this rule the next-but-one burst at D.
 
 Throughput
 ~~~~~~~~~~
@@ -216,20 +301,19 @@ Throughput
 With 256-pulse bursts that repeat 32 pulses, each burst brings 224 new pulses
 in 256 steps, plus stall cycles. The requirement of 0.85 new pulses per cycle
 allows 263 cycles a burst (224/263 = 0.852, while 224/264 = 0.848), which is 7
-stall cycles. The plan spends at most 4 of them:
+stall cycles. The design spends these:
 
-- 1 cycle for the snapshot load at each well switch
-- up to 3 cycles at the bank turn. Traceback ``k`` holds its bank for three
-  minimum-search stages, one cycle of read latency and one cycle per
-  position, 4 cycles beyond the burst's steps. Burst ``k+1`` takes its
-  load cycle and its steps, 1 cycle beyond its steps. With bursts of equal
-  length, burst ``k+2`` waits at most 4 - 1 = 3 cycles.
+- 1 cycle at each well switch, for the load, or 2 when the last pulse before
+  the switch carries ``overlap``
+- no cycle at the bank turn when burst ``k+1`` is as long as burst ``k``.
+  Traceback ``k`` starts four cycles after the last step of burst ``k`` and
+  reads address 0 one cycle before the first write of burst ``k+2``.
 
-That gives 260 cycles a burst and 224/260 = 0.862 new pulses per cycle. The
-workload run of the testbench prints the measured value as
-``FIGURE new_pulses_per_cycle``. A shorter burst ``k+1`` or a stopped
-``call_ready`` lengthens the wait, which the throughput requirement does not
-cover.
+The workload run of the testbench measures 0.8716 new pulses per cycle
+(``FIGURE new_pulses_per_cycle``, commit adbc420), which is 224 new pulses in
+257 cycles, one lost cycle a well switch. A shorter burst ``k+1`` or a stopped
+``call_ready`` lengthens the wait at the bank turn, which the throughput
+requirement does not cover.
 
 Configuration
 -------------
@@ -251,20 +335,23 @@ and acts at the stage that owns its target.
        read it, so lookups and writes never collide.
    * - P1, P2, P3
      - P
-     - The first stage that reads a penalty (see Pipeline).
+     - The first stage that reads a penalty (see Pipeline). P3 writes and
+       reads reach the registers in the ACS array.
    * - ``control``, ``status``, ``err_*``
      - D
      - Burst state and counters change at D, where a read sees every record
        before it and none after it.
 
-A read slot carries its data to the end of the pipeline, where its two response
-words enter a buffer in egress. A credit count at D admits a read only when
-that buffer has room for both words, and a read thus never waits inside the
-pipeline. A read without a credit holds the stream at D until a response leaves
-egress. Because slots keep their order, responses leave in the stream order of
-the reads. The egress arbiter mixes calls and responses freely but sends the
-two words of a response back to back. The address map and the reset value of
-each register are given in the interface specification, section Address map.
+A read has its value at stage P, where the address and the 32 data bits enter
+a response queue of two entries in the configuration unit. Egress sends each
+entry as two words. A credit count at D admits a read only when the queue has
+a free entry, and a read thus never waits inside the pipeline. A read without
+a credit holds the stream at D until egress takes the second word of an
+earlier response. Because slots keep their order, responses leave in the
+stream order of the reads. Egress sends the second word of a response first,
+then calls, then the first word of a new response, so the two words of a
+response are always back to back. The address map and the reset value of each
+register are given in the interface specification, section Address map.
 
 Clocks, reset and scan
 ----------------------
@@ -275,27 +362,28 @@ Clock
 ``clk_core`` is the only functional clock, 1,111 ps in ``func`` and 10 ns in
 ``shift``, with an uncertainty of 33 ps for setup and 8 ps for hold. Records
 and calls are synchronous to it, so the block has no synchronizer and no
-clock-domain crossing. Port budgets count from the mean clock arrival, and the
-port registers at the west and east edges therefore sit on leaves balanced to
-the mean insertion delay. The tree is built for the specification's clock-pin
-slew limit of 60 ps at the typical corner.
+clock-domain crossing. Port budgets count from the mean clock arrival, so the
+port registers at the west and east edges must sit on leaves balanced to the
+mean insertion delay. The tree must keep the clock-pin slew at 60 ps or less
+at the typical corner, which is the sign-off limit for ASAP7. No run has built
+the tree yet, so skew, latency and clock slew are not measured.
 
 Reset
 ~~~~~
 
-``rst_n`` is synchronous and active low. It is registered once at the west
-edge, and that register drives the internal reset. The raw port is also ANDed
-with the ``rec_ready`` and ``call_valid`` registers, so that neither port can
-transfer a word in a cycle in which ``rst_n`` is low. What reset clears and
+``rst_n`` is synchronous and active low. It is registered once in ingress
+(``rst_q``), and that register drives the internal reset. The raw port is also
+ANDed with the ``rec_ready`` and ``call_valid`` registers, so that neither port
+can transfer a word in a cycle in which ``rst_n`` is low. What reset clears and
 what it keeps is given in the interface specification, section Reset. Inside
-the block this means that the snapshot valid bits and color histories are
-cleared, and the SRAM contents are left as they are.
+the block this means that the snapshot valid bits are cleared, which retires
+every color history as well, and the SRAM contents are left as they are.
 
 A synchronous reset cannot reach a flop behind a closed gate, and each gate
-enable is therefore ORed with the output of the reset register. Counting the
-rising edges at which ``rst_n`` is low:
+enable is therefore ORed with the inverse of ``rst_q``. Counting the rising
+edges at which ``rst_n`` is low:
 
-1. Edge 1 loads the reset register.
+1. Edge 1 loads ``rst_q`` with 0.
 2. In the low phase after edge 1 the gates' latches take the enables and open.
 3. Edge 2 clocks every region with reset asserted and clears it, the ready and
    valid registers behind ``rec_ready`` and ``call_valid`` included.
@@ -304,74 +392,84 @@ Until edge 2 has cleared those registers, only the raw ``rst_n`` in the AND
 keeps the ports closed, so ``rst_n`` must still be low at edge 2. A reset of
 one edge would let a record transfer at edge 2 into a buffer that the same
 edge clears. Two edges are therefore the least that works, and the 4 of the
-interface specification leave two to spare. The reset register follows
-``rst_n`` up one edge after it rises, and ``rec_ready`` rises one edge later.
+interface specification leave two to spare. ``rst_q`` follows ``rst_n`` up one
+edge after it rises, and ``rec_ready`` rises one edge later.
 
 Clock gating
 ~~~~~~~~~~~~
 
-Each region below has one ICG cell near the root of the tree, with
-``scan_en`` on its test enable. Control bit 0 at 0 holds every gate open.
+Each region below has one ICGx1 cell near the root of the tree, with
+``scan_en`` on its test enable. Every enable is ORed with the inverse of
+``rst_q`` and with the inverse of control bit 0, so a 0 in that bit holds every
+gate open. The flop counts are taken from the RTL. Synthesis of run place_select_w11 gave the same counts for
+the RTL of that time, 4,805 flops, with P3 still in the configuration unit.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 44 12 18
+   :widths: 20 40 28 12
 
-   * - Region
-     - Contents
+   * - Gate
+     - Region
+     - Enable
      - Flops
-     - Clocked under load
-   * - ACS array
-     - Metric registers (768), partial-sum registers (512), decision register
-       (128)
-     - 1,410
-     - each cycle
-   * - Branch metric
-     - Table words, label sums, pulse fields of T, L and P
-     - 400
-     - each cycle
-   * - Minimum search
-     - Three stages of the 64-way minimum
-     - 380
-     - at burst ends
-   * - Traceback and color store
-     - Color store (1,024), state, position, call register
-     - 1,090
-     - each cycle
-   * - Survivor and metric store control
-     - Snapshot valid bits (64), color history (384), bank schedule
-     - 500
-     - each cycle
-   * - Configuration registers
-     - P1 to P3 (640), control, error counters, read slot
-     - 790
-     - on configuration records
-   * - Ingress data
-     - Skid buffer and lookahead data, decode registers
-     - 230
-     - each cycle
-   * - Egress
-     - Skid buffer, response buffer, arbiter
-     - 200
-     - each cycle
+   * - ``u_acs_gate``
+     - ACS array: metric (704), partial-sum (512), decision (128) and P3
+       (128) registers
+     - Pulse in P or A, P3 write
+     - 1,472
+   * - ``u_branch_gate``
+     - Branch metric: label sums and match bits. Both table macros
+     - Pulse in L, table access
+     - 34
+   * - ``u_search_gate``
+     - Minimum search
+     - Search in progress
+     - 277
+   * - ``u_traceback_gate``
+     - Traceback: color store (1,024), bank schedule, burst records, state
+       loop, call queue
+     - Traceback active or starting, search done, burst start or close,
+       survivor write, call taken
+     - 1,336
+   * - ``u_store_gate``
+     - Survivor read register. All five store macros
+     - Snapshot read or write, survivor write or read
+     - 1
+   * - ``u_config_gate``
+     - P1 and P2 (512), control, error counters, configuration slot,
+       response queue, credits
+     - Configuration record in D or a slot in flight, error event, response
+       taken
+     - 862
+   * - ``u_ingress_gate``
+     - Record and skid registers, burst fields, snapshot valid bits and color
+       history (448), stage registers T to W, search timing
+     - Record accepted or in the skid buffer, slot issued or in flight,
+       search in progress
+     - 757
+   * - ``u_egress_gate``
+     - Skid buffer, call register, response word state
+     - Word pushed or waiting
+     - 67
    * - Always-on
-     - Reset register, ingress handshake, burst state, the registers that
-       form the gate enables
-     - 100
-     - always
+     - ``rst_q``, ingress handshake (3), burst state (12), issued-slot flags
+       (3)
+     - none
+     - 19
 
-The counts are estimates from the register widths of each unit, about 5,100
-flops in all, until trial synthesis gives the real ones. The ACS array is one
-region under one gate. The loop's launch and capture flops are then leaves of
-one balanced subtree, and its 20 ps skew budget does not include the root.
-Paths between two regions carry the skew of two subtrees, 40 ps, on top of
-the budget of the path.
+The ACS array is one region under one gate. The loop's launch and capture
+flops are then leaves of one balanced subtree, and its 20 ps skew budget does
+not include the root. P3 sits inside the same gate, so the path from P3 to the
+candidates stays inside that subtree too. Paths between two regions carry the
+skew of two subtrees, 40 ps, on top of the budget of the path. The egress gate
+stays open while a word waits, because ``call_ready`` must not reach a gate
+enable.
 
 Idle power
 ~~~~~~~~~~
 
 At idle the clock runs, no records arrive and control bit 0 keeps its reset
-value of 1. Only the root, the eight gates and the always-on flops are then
+value of 1. Only the root, the eight gates and the 19 always-on flops are then
 clocked, and the ratio of idle to full-load standard-cell power is
 ``R = P_idle / P_full`` with the terms below::
 
@@ -390,54 +488,70 @@ clocked, and the ratio of idle to full-load standard-cell power is
      - ``clk_core``
    * - ``E_ff``
      - 1.6 fJ
-     - Clock energy of one scan flop per cycle with its data held. SDFHx1 LVT
-       at TT takes about 1.1 fJ inside, 0.24 fJ for its 0.49 fF clock pin,
-       and the rest goes to its leaf wire.
+     - Clock energy of one scan flop per cycle with its data held, estimated.
+       SDFHx1 LVT at TT takes about 1.1 fJ inside, 0.24 fJ for its 0.49 fF
+       clock pin, and the rest goes to its leaf wire.
    * - ``E_gate``
      - 2 fJ
-     - One ICG with its enable low, its clock pin included
+     - One ICG with its enable low, its clock pin included, estimated
    * - ``E_root``
      - 37 fJ
      - About 150 um of trunk wire at 0.145 fF/um, eight gate clock pins and
-       six buffers
+       six buffers, estimated
    * - ``N_gate``
      - 8
      - Clock gating table
    * - ``N_on``
-     - 100
+     - 19
      - Always-on flops
    * - ``N_run``
-     - 3,930
-     - Flops clocked under load, all regions but the minimum search and the
-       configuration registers
+     - 3,686
+     - Flops clocked in every cycle under load, all regions but the minimum
+       search and the configuration unit
    * - ``P_leak``
-     - 0.1 mW
-     - About 58,000 cells at TT with SLVT at its 25% cap. SLVT cells leak
-       about ten times as much as LVT cells in the kit's Liberty.
+     - 0.11 mW
+     - Leakage of the placed netlist of run place_select_w11, summed from the
+       kit's TT Liberty, with SLVT at 0.9% of cells
    * - ``E_tree``, ``P_logic``
      - left out
      - The gated subtrees and the logic only add to full load. Leaving them
        out makes ``R`` an upper bound.
 
-This gives 0.29 mW at idle against at least 5.8 mW at full load, and ``R``
-is at most 5%. The 15% target would be reached only with about 500 flops
-clocked at idle, five times the always-on list. The ratio is an estimate
-until the project's idle power script measures both powers on the final
-netlist with the workload's activity, at the typical corner of the power
-check.
+This gives 0.18 mW at idle against at least 5.5 mW at full load, and ``R``
+is at most 3.4%. The 15% target would be reached only with about 460 flops
+clocked at idle. The ratio is an estimate until both powers are measured on
+the final netlist with the workload's activity, at the typical corner of the
+power check. No run has measured either yet.
 
 Scan
 ~~~~
 
-The block has full scan over 8 chains balanced within one flop, about 640 flops
-a chain at the estimated count. The chains are stitched by location after
-placement. ``scan_en`` drives the test enable of the ICGs, which keeps the
-gated regions shifting in ``shift``. ASAP7 scan flops (SDFH, SDFL) have only a
-QN output and no reset. The RTL therefore uses synchronous reset only, with no
-asynchronous reset anywhere, and a chain inverts its data at each flop. The
-scan shift simulation takes the expected output from the stitched chain order
-with its inversions. The kit's flow lists ``SDF*`` and ``ICG*`` cells as
-don't-use, and the synthesis settings must take them off that list.
+The block has full scan over 8 chains balanced within one flop. In run
+place_select_w11 the 4,805 flops gave chains of 600 and 601. Synthesis maps
+plain DFFHQN flops, and the kit's SDF and ICG cells stay on its don't-use list
+there (the clock gate wrapper instantiates its ICG directly). After the power
+grid, each flop is replaced by its SDFH or SDFL twin with the same D, CLK and
+QN nets, and SE and SI are tied low. After global placement the chains are
+stitched by location. The flops are cut into eight columns of equal count from
+west to east, and each column is walked from north to south in bands of 5 um,
+turning at each band, so that a chain starts near the scan inputs and ends
+near the scan outputs. The stages after synthesis take SDF and ICG cells off
+the don't-use list, so that repair can size them, and keep DFFHQx4 on it,
+because it has no scan twin.
+
+``scan_en`` drives the SE pin of every scan flop and the test enable of every
+ICG, which keeps the gated regions shifting in ``shift``. ASAP7 scan flops have
+only a QN output and no reset. The RTL therefore uses synchronous reset only,
+with no asynchronous reset anywhere, and a chain inverts its data at each flop.
+The scan shift simulation must take the expected output from the stitched
+chain order (``build/flow/scan_chains.txt``) with its inversions. It has not
+been written yet.
+
+The flow constraints leave ``scan_en`` free, so that repair also sees the
+shift paths and fixes their hold, and drop the setup check from ``scan_en``.
+At the func period its tree to every scan enable was the worst path, and
+repair broke the slew limit on it. The sign-off constraints hold ``scan_en`` by
+case analysis, low in ``func`` and high in ``shift``.
 
 Floorplan
 ---------
@@ -445,148 +559,227 @@ Floorplan
 Die size
 ~~~~~~~~
 
-The die is a rectangle 1.6 wide to 1 high, sized for 48% utilization of
-macros, cells and taps over the core. The macros take 8,180 um² (three
-fakeram7_64x256 of 33.25 x 46.8 um, two fakeram_256x128 of 16.72 x 84 um, two
-fakeram7_256x32 of 8.36 x 42 um). Counting the units with their prefix
-adders, six compares a state, 256 saturating P3 adds and hold buffers at the
-1,152 SRAM inputs gives about 58,000 cells and 6,000 um². Taps add about
-175 um². The core is then (8,180 + 6,000 + 175) / 0.48 = 29,900 um², which is
-507 rows (136.89 um) high and 219.0 um wide.
-
-The cell area, and with it the die, is an estimate until trial synthesis
-reports the area by unit. Set ``METRIC_WIDTH`` from that report first, then
-the outline, which is fixed at RTL freeze. When the area changes, the west
-logic region takes up the difference and the columns east of it move.
-
-Regions
-~~~~~~~
-
-Data flows from west to east. Coordinates are for the estimated die.
+The die is a rectangle 1.6 wide to 1 high, sized for 48% utilization of the
+macros and the synthesized cells over the core. The floorplan script reads
+both areas from the netlist on every run, so the outline follows the netlist
+until it is fixed at RTL freeze. In run place_select_w11:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 17 22 41
+   :widths: 40 60
 
-   * - Region
-     - x (um)
-     - y (um)
-     - Contents
-   * - Table macros
-     - 0 to 8.36
-     - 0 to 42 (``E_wa``), 94.89 to 136.89 (``E_ipd``)
-     - fakeram7_256x32 MY, pins east. ``rec_*``, ``clk_core`` and ``rst_n``
-       pins on the west edge between them
-   * - West logic
-     - 8.36 to 36, and 36 to 69.25 above and below bank 1
-     - full height
-     - Ingress, configuration, branch metric
+   * - Figure
+     - Value
+   * - Macros
+     - 8,179 um² (three fakeram7_64x256 of 33.25 x 46.8 um, two
+       fakeram_256x128 of 16.72 x 84 um, two fakeram7_256x32 of 8.36 x 42 um)
+   * - Standard cells
+     - 13,314 um²
+   * - Core
+     - (8,179 + 13,314) / 0.48 = 44,777 um², 267.678 x 167.400 um (620 rows)
+   * - Die
+     - 269.838 x 169.560 um, with four rows (1.08 um) of margin on each side
+   * - Utilization
+     - 48% at the floorplan, 50.4% after placement
+
+The width is rounded up to the 0.054 um site and the height to the 0.27 um
+row. Placement removes the synthesis buffers, then adds taps, port buffers and
+repair buffers, which gives the 50.4%. The synthesized cell count is far above
+the requirements' estimate of about 48,000, because the ACS array alone takes
+85,698 cells.
+
+Macros and regions
+~~~~~~~~~~~~~~~~~~
+
+Data flows from west to east. The macros are placed by the floorplan script
+and fixed. Coordinates are die coordinates in um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 22 20 24
+
+   * - Macro
+     - Orient.
+     - x
+     - y
+     - Pins face
+   * - ``E_wa`` (``u_wa_table``)
+     - MY
+     - 1.08 to 9.44
+     - 1.10 to 43.10
+     - east, west logic
+   * - ``E_ipd`` (``u_ipd_table``)
+     - MY
+     - 1.08 to 9.44
+     - 126.48 to 168.48
+     - east, west logic
+   * - Metric bank 2
+     - MY
+     - 28.84 to 62.09
+     - 61.30 to 108.10
+     - east, ACS array
+   * - Metric bank 0
+     - R0
+     - 181.55 to 214.80
+     - 1.10 to 47.90
+     - west, ACS array
    * - Metric bank 1
-     - 36 to 69.25
-     - 45.05 to 91.85
-     - fakeram7_64x256 MY, pins east
-   * - West pin channel
-     - 69.25 to 79.25
-     - full height
-     - Pins and hold buffers of bank 1
-   * - ACS array
-     - 79.25 to 126.25
-     - full height
-     - 16 rows of four ACS units, minimum search
-   * - East pin channel
-     - 126.25 to 136.25
-     - full height
-     - Pins and hold buffers of banks 0 and 2
-   * - Metric banks 0 and 2
-     - 136.25 to 169.5
-     - 0 to 46.8 (bank 0), 90.09 to 136.89 (bank 2)
-     - fakeram7_64x256 R0, pins west
-   * - Store control
-     - 136.25 to 169.5
-     - 46.8 to 90.09
-     - Survivor and metric store control, valid bits, color history
+     - R0
+     - 181.55 to 214.80
+     - 121.68 to 168.48
+     - west, ACS array
    * - Survivor bank 0
-     - 169.5 to 186.22
-     - 0 to 84
-     - fakeram_256x128 MY, pins east
-   * - Traceback channel
-     - 186.22 to 202.3
-     - 0 to 84
-     - Traceback, color store, hold buffers of both survivor banks
+     - MY
+     - 218.81 to 235.53
+     - 1.10 to 85.10
+     - east, traceback channel
    * - Survivor bank 1
-     - 202.3 to 219.02
-     - 0 to 84
-     - fakeram_256x128 R0, pins west
-   * - North-east
-     - 169.5 to 219.02
-     - 84 to 136.89
-     - Egress, ``call_*`` pins on the east edge
+     - R0
+     - 252.02 to 268.74
+     - 1.10 to 85.10
+     - west, traceback channel
+
+The script places the survivor banks in the last 50 um of the width, with
+survivor bank 1 flush with the east core edge, and metric banks 0 and 1 against
+survivor bank 0 with only the halos between them. The width left between the
+table macros and the east metric banks holds the west logic, bank 2, its pin
+channel, the ACS array and the east pin channel. It is split between the west
+logic (ingress, configuration and branch metric) and the array (ACS array and
+minimum search) by their synthesized area, which gave 19.4 um of west logic
+and an array column from x 72.1 to 171.6 um.
+
+Only the macros, their 2 um halos and the soft pin channel blockages are
+fixed. No region binds logic to its column, and global placement arranges the
+units by their connections. In run place_select_w11, 90% of the cells of each
+unit lay in these spans:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Unit
+     - Placed cells
+     - x
+     - y
+   * - Ingress
+     - 4,438
+     - 3 to 29
+     - 82 to 131
+   * - Configuration
+     - 5,192
+     - 9 to 147
+     - 76 to 108
+   * - Branch metric
+     - 6,143
+     - 76 to 144
+     - 84 to 117
+   * - ACS array
+     - 84,849
+     - 49 to 220
+     - 15 to 142
+   * - Minimum search
+     - 8,592
+     - 76 to 192
+     - 33 to 136
+   * - Traceback
+     - 7,775
+     - 125 to 266
+     - 73 to 129
+   * - Egress
+     - 491
+     - 144 to 162
+     - 88 to 94
 
 ASAP7's fakeram has all its signal pins on its left edge, on M4. A macro in R0
 therefore faces west and one in MY faces east, and the macros keep one of
-these two orientations so that their pins face the logic they serve. Three
-64x256 banks stacked (140.4 um) are taller than the die, so the banks bracket
-the array. Bank 1 stands on the west side at mid-height, banks 0 and 2 on the
-east side at the south and north edges, and each faces the third of the array
-rows whose metrics it holds. Macros stand flush with the core edge where rows
-beside them would be too short for taps, and survivor bank 0 abuts metric
-bank 0 for the same reason. The 128 decision wires reach the survivor banks
-over metric bank 0 on M6.
+these two orientations so that their pins face the logic they serve. Stacked
+in one column, the three metric banks would take 140.4 um of the 167.4 um core
+height and put all 1,563 of their pins into one channel. The split puts bank 2
+on the west side of the array at mid-height and banks 0 and 1 on the east side
+at the south and north edges, with a pin channel on each side. Macros stand
+flush with the core edge where rows beside them would be too short for taps,
+and metric bank 0 stands against survivor bank 0 for the same reason. The
+macros obstruct M1 to M4 only, so wires can cross them on M5 to M7.
 
 Pin channels
 ~~~~~~~~~~~~
 
 A 64x256 bank has 256 + 256 + 6 + 3 = 521 signal pins (``rd_out``,
 ``wd_in``, ``addr_in``, and ``clk``, ``ce_in``, ``we_in``) on its 46.8 um pin
-edge. They sit on consecutive M4 tracks at the M4 pitch of 0.048 um in the
-ASAP7 technology LEF. Each 256-bit group fills 12.3 um of the edge with no
-free M4 track inside it. Two things must fit in front of the edge.
+edge, on consecutive M4 tracks at the 0.048 um pitch. About half of them run
+straight on into the array. The rest turn onto M5 to leave the pin span, a
+quarter north and a quarter south. The two directions can share a track, so
+they need 521 / 4 = 130 tracks at the 0.048 um M5 pitch, 6.3 um. Room for four
+hold buffers on each input at half density adds 4 um. Each metric bank
+therefore gets a 10 um channel on its pin edge, held by a soft placement
+blockage from the end of its halo, so that global placement keeps logic out
+and legalization can still put hold buffers next to the pins.
 
-- Hold buffers. Each of the 264 inputs needs about four buffers (see Timing
-  budgets). The 1,024 buffers of the ``wd_in`` group are kept in the 45.5 rows
-  in front of the group, so their chains add no vertical wiring. With BUFx2
-  (0.27 um wide, the smallest buffer outside the kit's don't-use list) they
-  take 1,024 x 0.27 / 45.5 = 6.1 um of each row, or 10.1 um at the kit flow's
-  placement density of 60%.
-- Fan-out. The wires of both 256-bit groups turn onto vertical tracks in the
-  channel to reach the rows they serve, which spread over the bank's height.
-  Spread evenly over 46.8 um, the worst horizontal cut is crossed by 256
-  wires. A 10 um channel offers 208 M5 tracks (pitch 0.048 um) and 156 M7
-  tracks (pitch 0.064 um), of which the fan-out uses 70%.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
 
-Each metric bank therefore gets a 10 um channel on its pin edge. The survivor
-banks place their pins six M4 tracks apart (0.288 um), and their 512 hold
-buffers per bank need only about 1.7 um of the traceback channel at 60%. The
-table macros' 75 pins are sparser still and need no channel beyond the west
-logic.
+   * - Channel
+     - x
+     - y
+   * - East of bank 2
+     - 64.09 to 72.09
+     - 59.30 to 110.10
+   * - West of bank 0
+     - 171.56 to 179.56
+     - 1.08 to 49.88
+   * - West of bank 1
+     - 171.56 to 179.56
+     - 119.68 to 168.48
+
+The survivor banks have 267 pins each on an 84 um edge, and their pin edges
+face each other across the 16.5 um traceback channel, which also holds their
+hold buffers. The table macros' 75 pins are sparser still and need no channel
+beyond the west logic.
 
 ACS array density
 ~~~~~~~~~~~~~~~~~
 
-The 64 ACS units are arranged in 16 rows of four. Row ``g`` holds the states
-with ``s mod 16 = g`` (``g``, ``g+16``, ``g+32``, ``g+48``), which read the
-same four predecessors ``4g`` to ``4g+3``. Each metric ``M[j]`` therefore runs
-from row ``j mod 16`` to row ``j >> 2`` as one 12-bit bus that ends in the four
-units of one row. The 3,072 trellis connections thus become 64 buses, 768 wires
-in all. With the rows in index order from south to north, a horizontal cut
-through the array crosses at most 32 buses (384 wires), the longest bus spans
-12 rows, and all buses together span 300 row pitches.
+The array is not arranged by hand. Global placement runs routability driven
+at a target density of 60%, and the trellis buses find their own lengths. The
+ACS units spread from x 49 to 220 um, wider than the column that the
+floorplan sized for them (see Macros and regions). Global routing of run
+place_select_w11 in estimation mode found no overflow.
 
-A row is 136.89 / 16 = 8.56 um high. Across a 47 um array the worst cut has 979
-M5 and 734 M7 tracks, of which the trellis uses 22%. The buses take 12 x 300 x
-8.56 = 30,800 um of vertical wire and at most 768 x 47 = 36,100 um of
-horizontal wire, 14% of the M4 to M7 tracks over the array. The trellis thus
-leaves room for the local wiring of the cells at a normal density. The array is
-sized for 60% cell density. Its cells (about 55 um² a unit for 22 flops, four
-8-bit saturating adds, four 12-bit adds, six 12-bit compares and the select and
-load muxes, and about 300 um² for the minimum search) come to about 3,800 um².
-At 60% density over the 136.89 um height that gives a width of 46 um, rounded
-to 47 um. A denser array would not shorten the longest bus, which is set by the
-array's height. The cell area is an estimate until trial synthesis, and the
-first placement judges the density by congestion and wire length.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Layer
+     - Usage
+     - Direction
+   * - M2
+     - 38.4%
+     - horizontal
+   * - M3
+     - 31.3%
+     - vertical
+   * - M4
+     - 22.0%
+     - horizontal
+   * - M5
+     - 5.7%
+     - vertical
+   * - M6
+     - 6.9%
+     - horizontal
+   * - M7
+     - 0.3%
+     - vertical
+   * - All
+     - 19.3%
+     -
 
 Ports
 ~~~~~
+
+The pins are placed by edge at the floorplan and placed again after global
+placement, which moves them toward their logic inside the same ranges.
 
 .. list-table::
    :header-rows: 1
@@ -594,88 +787,170 @@ Ports
 
    * - Edge
      - Ports
-     - Place
+     - Range (um)
      - Layer
    * - West
      - ``rec_valid``, ``rec_ready``, ``rec_data[63:0]``, ``clk_core``,
        ``rst_n``
-     - y 42 to 94.89, between the table macros
+     - y 45.10 to 124.48, between the table macros
      - M4
    * - East
      - ``call_valid``, ``call_ready``, ``call_data[31:0]``
-     - y 84 to 136.89, north of survivor bank 1
+     - y 87.10 to 168.48, north of survivor bank 1
      - M4
    * - North
      - ``scan_en``, ``scan_in[7:0]``
-     - x 8.36 to 136.25
+     - x 11.44 to 62.09, over the west logic and bank 2
      - M5
    * - South
      - ``scan_out[7:0]``
-     - x 8.36 to 136.25
+     - x 11.44 to 62.09
      - M5
+
+Each range keeps 2 um from the macros that bound it. In run place_select_w11
+the west pins landed between y 80.0 and 96.6 and the east pins between y 87.4
+and 92.9.
 
 Power grid
 ----------
 
-Cell rails run on M1 along the rows, 0.018 um wide at 0.54 um pitch per
-net. Signals route on M1 to M7 and supplies use M8 and M9 only. VDD and
-VSS straps, 0.4 um wide, run north-south on M9 at 5.4 um pitch per net and
-east-west on M8 at 10.8 um pitch per net. The M9 straps are the block's
-supply pins over their full length, and the grid is fed through them. The M8
-straps tie the M9 straps together. Via stacks join the rails to each M9 strap
-of their net that crosses them, and the macros' M4 supply stripes to each M9
-strap that crosses the macro.
+Signals route on M2 to M7, and the clock on M4 to M7. M1 is left to the cell
+pins and the rails. The grid has rails on M1 and M2 and straps on M5 to M9,
+with the block pins on M9. Each strap pitch below holds one VDD and one VSS
+strap.
 
-The limit is a static drop of 2.5% on each rail, 17.5 mV at the 0.7 V
-typical corner of the power check, with the macro powers of the requirements
-(2.0 mW for each 256x128, 1.6 mW for each 64x256 and 1.2 mW for each 256x32,
-11.2 mW in all). The densest cell load is the ACS array. Its clocked flops
-(2.6 mW), logic (2.8 mW) and trellis wires (1.3 mW) come to an estimated
-6.7 mW over 6,434 um², or 1.04 uW/um², which is taken with margin as
-``J = 1.5 uW/um²``.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 16 16 16 22
 
-- A rail serves 0.54 um of row height and carries ``i = J x 0.54 /
-  0.7 V = 1.16 uA`` per um of length.
-- The kit's extraction rules give ``r`` = 31.3 ohm/um for the M1 rail.
-- A via stack from M1 to M9 (V1 to V8, one cut each) has ``R_stack`` =
-  97.9 ohm in the kit's RC values.
-- With straps of one net at pitch ``p``, each stack feeds a length ``p`` of
-  rail, and the drop at the middle between two stacks is ``i p (R_stack + r
-  p / 8)``.
+   * - Layer
+     - Direction
+     - Width (um)
+     - Spacing (um)
+     - Pitch (um)
+     - Joined to
+   * - M1, M2
+     - rails along the rows
+     - 0.018
+     -
+     - 0.54
+     - each other, M5
+   * - M5
+     - vertical
+     - 0.12
+     - 0.072
+     - 5.4
+     - M2, M6, SRAM M4 pins
+   * - M6
+     - horizontal
+     - 0.288
+     - 0.096
+     - 5.4
+     - M5, M7
+   * - M7
+     - vertical
+     - 0.544
+     - 0.5
+     - 10.8
+     - M6, M8
+   * - M8
+     - horizontal
+     - 1.6
+     - 1.0
+     - 21.6
+     - M7, M9
+   * - M9
+     - vertical
+     - 1.6
+     - 1.0
+     - 21.6
+     - M8, block pins
 
-The drop reaches 17.5 mV at ``p = 51 um``. The pitch of 5.4 um is set instead
-by the macros, because each macro must be crossed by a strap of both nets and
-the narrowest (fakeram7_256x32) is 8.36 um wide. At 5.4 um the rail drop is
-0.7 mV. A fakeram7_256x32 draws 1.7 mA through its 55 VDD stripes, and with a
-single M9 strap over it each M4 to M9 stack (46.3 ohm) carries 31 uA, a drop
-of 1.4 mV. The estimated drop is thus below 2 mV on each rail, well inside
-17.5 mV. These figures are estimates until sign-off measures the drop with
-the workload's power.
+The V6 cuts between M6 and M7 are placed at a 0.078 um pitch, because pdngen
+packs them 34 nm apart and the deck wants 45 nm. The V8 cuts between M8 and M9
+are placed at 0.114 um, wider than pdngen places them, because the GDS check
+of the wires fails otherwise. Each SRAM joins its M4 supply pins to the M5
+straps that cross it, two of each net over a 256x32 macro, three over a
+256x128 and six over a 64x256. M9 has 13 straps of each net.
+
+The limit is a static drop of 2.5% on each rail, with the macro powers of the
+requirements (2.0 mW for each 256x128, 1.6 mW for each 64x256 and 1.2 mW for
+each 256x32, 11.2 mW in all). The sign-off check takes it at the typical
+corner, 17.5 mV at 0.7 V. The grid is sized against the harsher 15.8 mV of
+0.63 V, with the current drawn at 0.63 V. The cell power is estimated at
+0.7 W/mm² of core, ``J = 1.2 uA/um²``, and the SRAMs draw about 2.3 uA/um² over
+their own area. A strap of ``r`` ohm/um that drains a band of width ``P`` and
+is fed every ``L`` um drops ``J P r L² / 8``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 15 15 30
+
+   * - Layer
+     - r (ohm/um)
+     - P (um)
+     - L (um)
+     - Drop (mV)
+   * - M1 and M2 rails
+     - 28, together
+     - 0.54
+     - 5.4
+     - 0.1
+   * - M5
+     - 3.9
+     - 5.4
+     - 5.4
+     - 0.1
+   * - M6
+     - 1.3
+     - 5.4
+     - 10.8
+     - 0.1
+   * - M7
+     - 0.74
+     - 10.8
+     - 21.6
+     - 0.6
+   * - M8
+     - 0.25
+     - 21.6
+     - 21.6
+     - 0.4
+   * - M9
+     - fed over its length by the block pins
+     -
+     -
+     - 0
+
+The via stacks add about 0.5 mV, so each rail drops near 2 mV, an eighth of
+the limit. That leaves room for a cell power four times the estimate. These
+figures are estimates. No run has measured the static drop yet, because it
+needs a routed database and the workload's power.
 
 Threshold voltages
 ------------------
 
+Synthesis maps to LVT cells only. Placement repair may then use LVT, RVT and
+SLVT cells, and SLVT is held to 25% of cells or fewer by the requirements.
+The placement report counts the flavors, and the floorplan check measures the
+utilization.
+
 .. list-table::
    :header-rows: 1
-   :widths: 12 60 28
+   :widths: 20 40 40
 
    * - Flavor
-     - Use
+     - Cells after placement, run place_select_w11
      - Limit
    * - LVT
-     - Default for all logic
+     - 116,808 (96.4%)
+     - none
+   * - RVT
+     - 3,285 (2.7%)
      - none
    * - SLVT
-     - ACS loop and port paths that miss timing in LVT
-     - 25% of cells (requirements)
-   * - RVT
-     - Paths with slack, hold buffers, configuration registers and the
-       always-on list
-     - none
-
-An RVT hold buffer covers the same hold margin with fewer cells, and RVT on
-the always-on list and the configuration registers cuts idle leakage. The
-project's scripts measure the SLVT share and the utilization.
+     - 1,090 (0.9%)
+     - 25% of cells
 
 Timing budgets
 --------------
@@ -683,93 +958,130 @@ Timing budgets
 The budgets are at SS with 5% OCV derates on cells and nets and 10% on the
 SRAMs, which have typical views only. Figures that rest on the SRAM arcs are
 therefore estimates. A port budget covers the port register's clock-to-output
-or setup time and the wire to the pin.
+or setup time and the wire to the pin. The inputs are driven by BUFx4, and the
+outputs carry 4 fF (``rec_ready``, ``scan_out``) or 12 fF (``call_*``).
+
+The slacks are those of run place_select_w11 in ``func`` at SS, after
+placement repair with ideal clocks and placement parasitics. No tree was
+built, so they include no skew.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 14 62
+   :widths: 22 12 50 16
 
    * - Path
      - Budget (ps)
      - Derivation
+     - Slack (ps)
    * - ACS loop
-     - about 910
-     - 1,111 less 33 uncertainty, 55 OCV, 20 skew and about 90 for the scan
-       flop's clock-to-output and setup (SDFHx1 LVT at SS). Wire 120, adds
-       180, compare 220, select 60 and load mux 40 take 620, which leaves
-       about 290 ps.
+     - 1,078
+     - 1,111 less 33 uncertainty at the capture flop, less its setup, with
+       20 ps of skew inside the ACS subtree still to come off the slack. The
+       worst path takes 102 for the clock to QN, 214 for the trellis net with
+       its inverter and two buffers, and 676 for the unit's add, compare,
+       select and load mux.
+     - +63.9
    * - Partial sum to candidate
-     - about 910
+     - 1,078
      - The P3 saturating add, then the loop's add, compare, select and load
-       mux, launched and captured inside the ACS gate. The P3 add runs beside
-       the 120 ps of trellis wire.
+       mux, launched and captured inside the ACS gate
+     - +4.7
+   * - P3 to candidate
+     - 1,078
+     - As the partial sum, from the P3 registers, which now sit inside the
+       ACS gate. In the run P3 still sat in the configuration unit, and the
+       path crossed the die to the array (107 failing endpoints).
+     - -23.0
    * - SRAM read to register
      - about 730
      - 1,111 less 33, 55 OCV, 20 skew, 240 for the SRAM's 218 ps clock to
        ``rd_out`` with its 10% derate, and about 30 setup
+     - +406.1
+   * - Register to SRAM input
+     - 1,028
+     - 1,111 less 33 and the SRAM's 50 ps setup
+     - +15.3
    * - ``rec_*`` inputs
      - 633
      - 1,111 - 445 - 33, to a register at the west edge
+     - at least +21.2
    * - ``rec_ready``
      - 578
      - 1,111 - 500 - 33, from a register at the west edge through the AND
        with ``rst_n``
+     - at least +21.2
    * - ``call_*`` outputs
      - 468
      - 1,111 - 610 - 33, from a register at the east edge, ``call_valid``
        through the AND with ``rst_n``
+     - at least +21.2
    * - ``call_ready``
      - 523
-     - 1,111 - 555 - 33, into the egress skid buffer only
+     - 1,111 - 555 - 33, into the egress only
+     - at least +21.2
    * - ``rst_n`` input delay
-     - 240
-     - The raw ``rst_n`` reaches ``call_valid`` across the die, which leaves
-       1,111 - 33 - 610 = 468 for the input delay and the route. About 185
-       for the repeated wire (0.8 ps/um at SS with the late derate) and 40
-       for the input buffer, the AND and the output buffer (estimates) leave
-       243, set to 240. The ``rec_ready`` path then has 338 and the reset
-       register 838.
+     - 180
+     - The raw ``rst_n`` reaches ``call_valid`` across the die, about 300 um,
+       which leaves 1,111 - 33 - 610 = 468 for the input delay and the route.
+       The repeated wire takes about 0.7 ps/um at SS with the late derate,
+       210, and the buffers and the AND about 40 (estimates), which leaves
+       218. 180 is set, so that routing and the tree have 38. The
+       ``rec_ready`` path then has 398 and ``rst_q`` 898 less its setup.
+     - +21.2 (to ``call_valid``)
+   * - Scan ports
+     - 20% of the period
+     - Each side of the tester or the next block, 222 in ``func`` and 2,000
+       in ``shift``
+     -
    * - Between gated regions
      - path less 40
      - The skew of two subtrees on top of the path's budget
+     -
+
+The worst path of every port is the one from ``rst_n`` to ``call_valid``, so
+each other port path has at least its slack. Its 21.2 ps are what placement
+left of the 38 ps that the input delay keeps for routing and the tree. The
+partial-sum path has 4.7 ps, less than the 20 ps skew budget of the ACS
+subtree, so it must gain about 16 ps.
 
 Hold is repaired and checked at each corner, SS and FF alike, with 8 ps of
 uncertainty. Each fakeram input needs 50 ps of hold in the macros' Liberty,
-which takes about four BUFx2 at 11 to 15 ps each at FF. The floorplan leaves
-room for them in the pin channels.
+which takes about four BUFx2 at FF, and the pin channels leave room for them.
+Hold is repaired after the clock tree. Before that repair, run
+place_select_w11 missed hold at FF by 11.3 ps (TNS -146.6 ps) at the
+write-data inputs of the metric banks.
 
 Figures still to be measured
 ----------------------------
 
-No flow run stands behind the figures of this plan yet. They come from the
-kit's LEF, Liberty and extraction files and from the counts above, and each
-is replaced by the run named here.
+The figures below still rest on estimates or have not been measured, and each
+is replaced by the step named here.
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 30 38
+   :widths: 30 34 36
 
    * - Figure
-     - Estimate
+     - Now
      - Replaced by
-   * - Cells and cell area
-     - 58,000 cells, 6,000 um²
-     - Trial synthesis, by unit
-   * - Die
-     - 219.0 x 136.9 um
-     - Trial synthesis area, fixed at RTL freeze
-   * - Flops
-     - 5,100
-     - Trial synthesis
-   * - ACS array width and density
-     - 47 um, 60%
-     - First placement, congestion and wire length
+   * - Cells, area and flops after the move of P3
+     - 4,825 flops by count from the RTL
+     - The next synthesis
+   * - Setup with the clock tree
+     - -23.0 ps placed, ideal clocks
+     - Timing after the tree, then after routing with extracted parasitics
+   * - Hold
+     - -11.3 ps at FF before repair
+     - Hold repair after the tree, then sign-off at SS and FF
+   * - Skew, latency and clock-pin slew
+     - not built
+     - The clock tree
    * - Idle to full-load ratio
-     - at most 5%
-     - The idle power script on the final netlist
+     - at most 3.4%, estimated
+     - Both powers on the final netlist with the workload's activity
    * - Static IR drop
-     - below 2 mV per rail
-     - Sign-off with the workload's power
-   * - ``rst_n`` route to ``call_valid``
-     - 225 ps
-     - Placed timing at SS
+     - near 2 mV per rail, estimated
+     - Sign-off with the workload's power on the routed database
+   * - Scan shift through every chain
+     - not written
+     - The scan shift simulation on the stitched netlist

@@ -97,6 +97,9 @@ module basecaller #(
   // Trellis
   logic [255:0]              p1;
   logic [255:0]              p2;
+  logic                      p3_write;
+  logic [1:0]                p3_word;
+  logic [31:0]               p3_data;
   logic [127:0]              p3;
   logic [511:0]              partial_sum;
   logic [64*METRIC_WIDTH-1:0] load_metrics;
@@ -149,7 +152,7 @@ module basecaller #(
 
   bc_clock_gate u_acs_gate (
     .clk         (clk_core),
-    .enable      (p_pulse | a_pulse | gate_open),
+    .enable      (p_pulse | a_pulse | p3_write | gate_open),
     .test_enable (scan_en),
     .gated_clk   (acs_clk)
   );
@@ -267,6 +270,9 @@ module basecaller #(
     .ipd_read_data    (ipd_read_data),
     .p1               (p1),
     .p2               (p2),
+    .p3_write         (p3_write),
+    .p3_word          (p3_word),
+    .p3_data          (p3_data),
     .p3               (p3),
     .gating_enable    (gating_enable),
     .read_credit      (read_credit),
@@ -312,8 +318,12 @@ module basecaller #(
     .METRIC_WIDTH(METRIC_WIDTH)
   ) u_acs_array (
     .clk          (acs_clk),
+    .rst_q        (rst_q),
     .psum_load    (p_pulse),
     .partial_sum  (partial_sum),
+    .p3_write     (p3_write),
+    .p3_word      (p3_word),
+    .p3_data      (p3_data),
     .p3           (p3),
     .step         (a_pulse),
     .load         (p_load),

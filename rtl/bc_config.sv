@@ -29,7 +29,10 @@ module bc_config (
   input  logic [31:0]  ipd_read_data,
   output logic [255:0] p1,
   output logic [255:0] p2,
-  output logic [127:0] p3,
+  output logic         p3_write,
+  output logic [1:0]   p3_word,
+  output logic [31:0]  p3_data,
+  input  logic [127:0] p3,
   output logic         gating_enable,
   output logic         read_credit,
   output logic         response_valid,
@@ -42,6 +45,7 @@ module bc_config (
   localparam logic [11:0] CONTROL = 12'h220;
   localparam logic [11:0] STATUS = 12'h221;
   localparam int PENALTY_WORDS = 20;
+  localparam int HELD_WORDS = 16;
   localparam int ERROR_COUNTERS = 6;
   localparam int RESPONSE_DEPTH = 2;
 
@@ -63,7 +67,7 @@ module bc_config (
   endfunction
 
   // Registers
-  logic [31:0] penalty [PENALTY_WORDS];
+  logic [31:0] penalty [HELD_WORDS];
   logic [15:0] error_count [ERROR_COUNTERS];
   logic [5:0]  error_event;
   logic        address_error;
@@ -83,9 +87,11 @@ module bc_config (
   logic [11:0] l_address;
   logic [31:0] l_data;
   logic [31:0] l_value;
+  logic [PENALTY_WORDS-1:0] l_select;
   logic        p_valid;
   logic        p_write;
   logic [11:0] p_address;
+  logic [PENALTY_WORDS-1:0] p_select;
   logic [31:0] p_data;
   logic [31:0] p_value;
 
@@ -189,42 +195,51 @@ module bc_config (
     end
   end
 
+  // Decode the penalty word in stage L, so that stage P selects from a register
+  for (genvar word = 0; word < PENALTY_WORDS; word++) begin : g_select
+    assign l_select[word] = in_penalty(l_address) && (l_address[4:0] == 5'(word));
+  end
+
   // Write and read the penalties in stage P
   always_ff @(posedge clk) begin
     if (l_valid) begin
       p_write <= l_write;
       p_address <= l_address;
       p_data <= l_value;
+      p_select <= l_select;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int word = 0; word < PENALTY_WORDS; word++) begin
+    for (int word = 0; word < HELD_WORDS; word++) begin
       if (!rst_q) begin
         penalty[word] <= 32'd0;
-      end else if (p_valid && p_write && in_penalty(p_address) && (p_address[4:0] == 5'(word))) begin
+      end else if (p_valid && p_write && p_select[word]) begin
         penalty[word] <= p_data;
       end
     end
   end
 
+  // Write P3 into the ACS array, which holds it among the units
+  assign p3_write = p_valid && p_write && (p_select[PENALTY_WORDS-1:HELD_WORDS] != 4'd0);
+  assign p3_word = p_address[1:0];
+  assign p3_data = p_data;
+
+  // A penalty read carries zero data from decode, so the selected word is ORed onto it
   always_comb begin
     p_value = p_data;
-    for (int word = 0; word < PENALTY_WORDS; word++) begin
-      if (in_penalty(p_address) && (p_address[4:0] == 5'(word))) begin
-        p_value = penalty[word];
-      end
+    for (int word = 0; word < HELD_WORDS; word++) begin
+      p_value = p_value | ({32{p_select[word]}} & penalty[word]);
+    end
+    for (int word = 0; word < PENALTY_WORDS - HELD_WORDS; word++) begin
+      p_value = p_value | ({32{p_select[HELD_WORDS + word]}} & p3[32*word +: 32]);
     end
   end
 
-  // Lay the penalty words out as the branch metric and ACS units index them
+  // Lay the penalty words out as the branch metric units index them
   for (genvar word = 0; word < 8; word++) begin : g_p1_p2
     assign p1[32*word +: 32] = penalty[word];
     assign p2[32*word +: 32] = penalty[8 + word];
-  end
-
-  for (genvar word = 0; word < 4; word++) begin : g_p3
-    assign p3[32*word +: 32] = penalty[16 + word];
   end
 
   // Queue the responses in stream order

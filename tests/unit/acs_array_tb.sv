@@ -8,15 +8,20 @@ module acs_array_tb;
   localparam int MASK = (1 << METRIC_WIDTH) - 1;
 
   logic                       clk = 1'b0;
+  logic                       rst_q = 1'b0;
   logic                       psum_load = 1'b0;
   logic [511:0]               partial_sum = '0;
-  logic [127:0]               p3 = '0;
+  logic                       p3_write = 1'b0;
+  logic [1:0]                 p3_word = '0;
+  logic [31:0]                p3_data = '0;
+  logic [127:0]               p3;
   logic                       step = 1'b0;
   logic                       load = 1'b0;
   logic [64*METRIC_WIDTH-1:0] load_metrics = '0;
   logic [64*METRIC_WIDTH-1:0] metrics;
   logic [127:0]               decisions;
 
+  logic [127:0] model_p3 = '0;
   int     model_partial_sum [64];
   int     model_metric [64];
   int     model_decision [64];
@@ -30,13 +35,20 @@ module acs_array_tb;
   int     largest_metric_spread = 0;
   int     spread_1020_steps = 0;
   int     survivor_count [4];
+  int     p3_writes = 0;
+  int     p3_step_writes = 0;
+  int     resets = 0;
 
   bc_acs_array #(
     .METRIC_WIDTH(METRIC_WIDTH)
   ) dut (
     .clk          (clk),
+    .rst_q        (rst_q),
     .psum_load    (psum_load),
     .partial_sum  (partial_sum),
+    .p3_write     (p3_write),
+    .p3_word      (p3_word),
+    .p3_data      (p3_data),
     .p3           (p3),
     .step         (step),
     .load         (load),
@@ -53,7 +65,7 @@ module acs_array_tb;
   endfunction
 
   function automatic int penalty(int d, int label);
-    return int'(p3[8*(4*d + label) +: 8]);
+    return int'(model_p3[8*(4*d + label) +: 8]);
   endfunction
 
   // Advance the reference by one clock edge
@@ -149,6 +161,18 @@ module acs_array_tb;
       end
     end
 
+    // Write P3 behind the step, reset first
+    if (!rst_q) begin
+      model_p3 = '0;
+      resets++;
+    end else if (p3_write) begin
+      model_p3[32*p3_word +: 32] = p3_data;
+      p3_writes++;
+      if (step) begin
+        p3_step_writes++;
+      end
+    end
+
     for (int s = 0; s < 64; s++) begin
       model_metric[s] = next_metric[s];
       true_metric[s] = next_true[s];
@@ -170,8 +194,20 @@ module acs_array_tb;
     end
   endtask
 
+  // Compare the P3 readback with the reference
+  task automatic check_readback(string phase);
+    checks++;
+    if (p3 !== model_p3) begin
+      errors++;
+      if (errors < 20) begin
+        $display("ERROR: %s: P3 reads %h, expected %h", phase, p3, model_p3);
+      end
+    end
+  endtask
+
   // Compare the array with the reference
   task automatic check_outputs(string phase);
+    check_readback(phase);
     for (int s = 0; s < 64; s++) begin
       checks++;
       if (int'(metrics[METRIC_WIDTH*s +: METRIC_WIDTH]) != model_metric[s]) begin
@@ -191,7 +227,10 @@ module acs_array_tb;
     end
   endtask
 
+  // Clock once. The readback is also checked before the edge, where a pending write must not show.
   task automatic tick(string phase);
+    @(negedge clk);
+    check_readback(phase);
     @(posedge clk);
     update_model();
     #1;
@@ -199,6 +238,7 @@ module acs_array_tb;
     step = 1'b0;
     load = 1'b0;
     psum_load = 1'b0;
+    p3_write = 1'b0;
   endtask
 
   // Load the unwrapped values in load_values
@@ -220,15 +260,39 @@ module acs_array_tb;
     psum_load = 1'b1;
   endtask
 
+  // Write one P3 word with the same penalty for every label at the next edge
   task automatic set_penalty(int d, int value);
-    for (int label = 0; label < 4; label++) begin
-      p3[8*(4*d + label) +: 8] = 8'(value);
+    p3_write = 1'b1;
+    p3_word = 2'(d);
+    p3_data = {4{8'(value)}};
+  endtask
+
+  task automatic set_penalties(int value_0, int value_1, int value_2, int value_3, string phase);
+    int value [4];
+    value = '{value_0, value_1, value_2, value_3};
+    for (int d = 0; d < 4; d++) begin
+      set_penalty(d, value[d]);
+      tick(phase);
+    end
+  endtask
+
+  task automatic expect_decisions(int d, string phase);
+    for (int s = 0; s < 64; s++) begin
+      checks++;
+      if (int'(decisions[2*s +: 2]) != d) begin
+        errors++;
+        if (errors < 20) begin
+          $display("ERROR: %s: state %0d decision %0d, directed case expects %0d", phase, s,
+                   decisions[2*s +: 2], d);
+        end
+      end
     end
   endtask
 
   task automatic scramble_inputs();
     partial_sum = {16{$urandom()}};
-    p3 = {4{$urandom()}};
+    p3_word = 2'($urandom());
+    p3_data = $urandom();
     load_metrics = {24{$urandom()}};
   endtask
 
@@ -241,20 +305,30 @@ module acs_array_tb;
     load_true(phase);
   endtask
 
-  // Step from random data, with idle cycles and loads in between
+  // Step from random data, with idle cycles, loads, P3 writes and resets in between
   task automatic random_traffic(int cycles, int largest_value, string phase);
     int choice;
+    for (int d = 0; d < 4; d++) begin
+      p3_write = 1'b1;
+      p3_word = 2'(d);
+      for (int k = 0; k < 4; k++) begin
+        p3_data[8*k +: 8] = 8'($urandom_range(0, largest_value));
+      end
+      tick(phase);
+    end
     for (int i = 0; i < cycles; i++) begin
       scramble_inputs();
       if (largest_value < 255) begin
         for (int k = 0; k < 64; k++) begin
           partial_sum[8*k +: 8] = 8'($urandom_range(0, largest_value));
         end
-        for (int k = 0; k < 16; k++) begin
-          p3[8*k +: 8] = 8'($urandom_range(0, largest_value));
+        for (int k = 0; k < 4; k++) begin
+          p3_data[8*k +: 8] = 8'($urandom_range(0, largest_value));
         end
       end
       psum_load = 1'($urandom_range(0, 1));
+      p3_write = $urandom_range(0, 99) < 30;
+      rst_q = $urandom_range(0, 99) >= 2;
       choice = $urandom_range(0, 99);
       if (choice < 3) begin
         random_load(255, phase);
@@ -263,6 +337,7 @@ module acs_array_tb;
         tick(phase);
       end
     end
+    rst_q = 1'b1;
   endtask
 
   // Build a worst-case spread: one candidate at the base, another 1,020 above
@@ -277,12 +352,18 @@ module acs_array_tb;
       load_values[4*g + high_d] = base + 765;
     end
     set_partial_sums(0);
-    tick(phase);
     for (int d = 0; d < 4; d++) begin
-      set_penalty(d, 128);
+      if (d == low_d) begin
+        set_penalty(d, 0);
+      end else if (d == high_d) begin
+        set_penalty(d, 255);
+      end else begin
+        set_penalty(d, 128);
+      end
+      if (d < 3) begin
+        tick(phase);
+      end
     end
-    set_penalty(low_d, 0);
-    set_penalty(high_d, 255);
     load_true(phase);
     step = 1'b1;
     tick(phase);
@@ -302,7 +383,7 @@ module acs_array_tb;
       load_values[s] = 0;
     end
 
-    // Start every register from a known value
+    // Start every register from a known value, P3 from reset
     @(negedge clk);
     step = 1'b1;
     @(posedge clk);
@@ -312,6 +393,7 @@ module acs_array_tb;
     load_true("reset");
     step = 1'b1;
     tick("reset");
+    rst_q = 1'b1;
 
     $display("phase: all candidates equal");
     for (int i = 0; i < 4; i++) begin
@@ -321,39 +403,40 @@ module acs_array_tb;
 
     $display("phase: directed ties");
     set_partial_sums(10);
-    tick("ties");
+    set_penalties(5, 3, 3, 4, "ties");
     load_true("ties");
-    set_penalty(0, 5);
-    set_penalty(1, 3);
-    set_penalty(2, 3);
-    set_penalty(3, 4);
     step = 1'b1;
     tick("ties 1 and 2");
+    set_penalties(9, 9, 7, 7, "ties");
     load_true("ties");
-    set_penalty(0, 9);
-    set_penalty(1, 9);
-    set_penalty(2, 7);
-    set_penalty(3, 7);
     step = 1'b1;
     tick("ties 2 and 3");
+    set_penalties(9, 8, 8, 2, "ties");
     load_true("ties");
-    set_penalty(0, 9);
-    set_penalty(1, 8);
-    set_penalty(2, 8);
-    set_penalty(3, 2);
     step = 1'b1;
     tick("single 3");
 
     $display("phase: saturation");
     set_partial_sums(200);
-    tick("saturation");
+    set_penalties(100, 56, 55, 255, "saturation");
     load_true("saturation");
-    set_penalty(0, 100);
-    set_penalty(1, 56);
-    set_penalty(2, 55);
-    set_penalty(3, 255);
     step = 1'b1;
     tick("saturation");
+
+    $display("phase: P3 write in a step cycle");
+    set_partial_sums(0);
+    set_penalties(0, 9, 9, 9, "write in step");
+    for (int s = 0; s < 64; s++) begin
+      load_values[s] = 100;
+    end
+    load_true("write in step");
+    step = 1'b1;
+    set_penalty(0, 20);
+    tick("write in step, old P3");
+    expect_decisions(0, "write in step, old P3");
+    step = 1'b1;
+    tick("write in step, new P3");
+    expect_decisions(1, "write in step, new P3");
 
     $display("phase: spread of 1020");
     for (int i = 0; i < 20; i++) begin
@@ -381,6 +464,18 @@ module acs_array_tb;
     $display("phase: random traffic, full range");
     random_traffic(1500, 255, "random");
 
+    $display("phase: reset against a P3 write");
+    set_penalties(1, 2, 3, 4, "reset");
+    rst_q = 1'b0;
+    set_penalty(2, 99);
+    tick("reset");
+    rst_q = 1'b1;
+    tick("reset");
+    if (p3 !== 128'd0) begin
+      $display("ERROR: reset left P3 at %h", p3);
+      errors++;
+    end
+
     $display("phase: random traffic, small values");
     random_traffic(1500, 2, "small");
 
@@ -389,8 +484,13 @@ module acs_array_tb;
              largest_candidate_spread, spread_1020_steps, largest_metric_spread);
     $display("survivors by d: %0d %0d %0d %0d", survivor_count[0], survivor_count[1],
              survivor_count[2], survivor_count[3]);
+    $display("P3 writes %0d (%0d in step cycles), reset cycles %0d", p3_writes, p3_step_writes, resets);
     if (spread_1020_steps == 0 || wraps == 0) begin
       $display("ERROR: the stimulus missed the spread of 1020 or the wrap");
+      errors++;
+    end
+    if (p3_step_writes == 0 || resets < 20) begin
+      $display("ERROR: the stimulus missed P3 writes in step cycles or resets");
       errors++;
     end
     if (errors == 0) begin
