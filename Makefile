@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/basecaller.toml
 NUM_CORES ?= 8
 
-.PHONY: check model-test cases cases-check bench unit smoke lint signoff-ci early signoff signoff-run clean-flow
+.PHONY: check model-test cases cases-check bench unit smoke lint signoff-ci early signoff signoff-run
 
 include flow/flow.mk
 
@@ -51,4 +51,8 @@ early: place-global
 
 # Run the whole sign-off on the final database
 signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
+
+# Rebuild everything to GDS and the hand-off views, then judge it
+signoff: final views
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)

@@ -35,8 +35,11 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
-# Drive every input, clock included
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Drive every input, clock included. The timing views leave the driver out,
+# since the integrator times the real one.
+if {![info exists ::env(VIEW_NO_DRIVER)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 
 # Load the pulse record interface
 set_load 4 [get_ports rec_ready]

@@ -23,9 +23,13 @@ module bc_acs_array #(
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       label_penalty <= '0;
-    end else if (p3_write) begin
-      for (int label = 0; label < 4; label++) begin
-        label_penalty[32*label + 8*p3_word +: 8] <= p3_data[8*label +: 8];
+    end else begin
+      for (int word = 0; word < 4; word++) begin
+        if (p3_write && (p3_word == 2'(word))) begin
+          for (int label = 0; label < 4; label++) begin
+            label_penalty[32*label + 8*word +: 8] <= p3_data[8*label +: 8];
+          end
+        end
       end
     end
   end
