@@ -29,6 +29,12 @@ module bc_egress (
   logic [31:0] push_word;
   logic        transfer;
   logic        main_load;
+  logic        fill;
+  logic [31:0] fill_word;
+  logic [31:0] data_if_ready;
+  logic [31:0] data_if_stalled;
+  logic [31:0] skid_if_ready;
+  logic [31:0] skid_if_stalled;
   logic [1:0]  free_slots;
 
   // Send the second half of a response first, then calls, then a new response
@@ -77,16 +83,21 @@ module bc_egress (
     end
   end
 
+  // Form both next words ahead of call_ready, which arrives late from the read
+  // buffer across the quadrant and then only selects between them.
+  assign fill = skid_valid || push;
+  assign fill_word = skid_valid ? skid_data : push_word;
+  assign data_if_ready = ((!valid_q || rst_n) && fill) ? fill_word : call_data;
+  assign data_if_stalled = (!valid_q && fill) ? fill_word : call_data;
+  assign skid_if_ready = (valid_q && !rst_n && push) ? push_word : skid_data;
+  assign skid_if_stalled = (valid_q && push) ? push_word : skid_data;
+
   always_ff @(posedge clk) begin
-    if (main_load && (skid_valid || push)) begin
-      call_data <= skid_valid ? skid_data : push_word;
-    end
+    call_data <= call_ready ? data_if_ready : data_if_stalled;
   end
 
   always_ff @(posedge clk) begin
-    if (!main_load && push) begin
-      skid_data <= push_word;
-    end
+    skid_data <= call_ready ? skid_if_ready : skid_if_stalled;
   end
 
   // Tell traceback how many call words fit without a transfer
