@@ -66,7 +66,45 @@ gate, so that its registers are placed among the units. Hold at FF misses by
 11.3 ps at the metric banks' write-data inputs (27 endpoints); hold is
 repaired after the clock tree, so the placement run does not repair it.
 
-Only the second run meets the placement target of the trial netlist, a worst
+Third run: P3 in the ACS array
+------------------------------
+
+With P3 held in the ACS array (commit a33add0), the P3 group got worse, not
+better: -31.9 ps, TNS -5,561 ps. The register now sits among the units, but
+each P3 bit still feeds the 16 units of one label, and those are spread over
+the whole array, so the net spans it wherever the register stands::
+
+    u_acs_array/label_penalty[20]$_SDFFE_PN0P_/QN (SDFHx1_ASAP7_75t_L)   79.5
+    u_acs_array/_0646_/Y (INVx6_ASAP7_75t_R)                 fanout 7  115.9
+    u_acs_array/wire3510/Y (BUFx16f_ASAP7_75t_R)            fanout 12  194.2
+    u_acs_array/load_slew3509/Y (BUFx16f_ASAP7_75t_R)       fanout 19  293.9
+
+The run also showed ``call_ready`` reaching the egress data registers through
+their load enable (fanout 31) at -17.6 ps.
+
+Fourth run: ``call_ready`` as the last select
+---------------------------------------------
+
+The egress now forms both next words ahead of ``call_ready``, which only
+selects between them (commit 9ccd7c9). Synthesis gave 120,730 cells and
+13,181 um2, on a die of 269.028 x 169.020 um.
+
+======================================= ============== ============
+Path group, func SS, slack (ps)         place_p3_array place_egress
+======================================= ============== ============
+ACS loop (metric to metric)             +31.3          +71.1
+Partial sum to candidate                -17.9          +0.6
+P3 penalty to candidate                 -31.9          -12.4
+Into registers from inputs              -17.6          +1.0
+To outputs                              +13.2          +5.4
+======================================= ============== ============
+
+Setup WNS is -12.4 ps and TNS -303.7 ps, hold at FF -11.5 ps before hold
+repair, no global-route overflow, and SLVT 1.1% of the cells. Placement
+varies from run to run by some 30 ps on these paths, so the P3 group is
+judged again after the clock tree, where repair works with real clocks.
+
+Only the second and later runs meet the placement target of the trial netlist, a worst
 setup slack no worse than -56 ps. Neither run has a clock tree,
 so skew, clock slew and the port budgets against real latency are not
 measured here.

@@ -23,19 +23,19 @@ Each figure names the run that gave it. The run table and the records of the run
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock, func mode | 1,111 ps at SS with OCV | setup WNS -23.0 ps after placement, ideal clocks | place_select_w11 (a447696) |
-| Hold, every corner | no violation | -11.3 ps at FF after placement, before hold repair | place_select_w11 |
-| ACS loop | single cycle, no exception | single cycle, +63.9 ps after placement | place_select_w11 |
-| Throughput | at least 0.85 new pulses per cycle | 0.8716 | bench `+test=workload` (adbc420) |
-| Pulse records in | input 445 ps, ready out 500 ps | in the SDC; +21.2 ps worst port path after placement | place_select_w11 |
-| Base calls out | output 610 ps, ready in 555 ps | in the SDC; +21.2 ps worst port path after placement | place_select_w11 |
-| Outline | 1.6:1, 48% starting utilization | 269.838 x 169.560 um, 48% at floorplan, 50.4% placed | place_select_w11 |
-| Cells | 96,000 planned (at most 144,000 synthesized) | 121,913 synthesized | place_select_w11 |
-| Layers | M1-M7 signal, M8-M9 power | set in the flow; not yet routed | |
+| Clock, func mode | 1,111 ps at SS with OCV | setup WNS -12.4 ps, TNS -303.7 ps after placement, ideal clocks | place_egress (9ccd7c9) |
+| Hold, every corner | no violation | -11.5 ps at FF after placement, before hold repair | place_egress |
+| ACS loop | single cycle, no exception | single cycle, +71.1 ps after placement | place_egress |
+| Throughput | at least 0.85 new pulses per cycle | 0.8716 | bench `+test=workload` (9ccd7c9) |
+| Pulse records in | input 445 ps, ready out 500 ps | in the SDC; worst input path +1.0 ps after placement | place_egress |
+| Base calls out | output 610 ps, ready in 555 ps | in the SDC; worst output path +5.4 ps after placement | place_egress |
+| Outline | 1.6:1, 48% starting utilization | 269.028 x 169.020 um, 48% at floorplan | place_egress |
+| Cells | 96,000 planned (at most 144,000 synthesized) | 120,730 synthesized | place_egress |
+| Layers | M1-M7 signal, M8-M9 power | signals M2-M7; supply straps also on M5-M7 (open) | place_egress |
 | Static IR drop | 2.5% per rail | not measured | |
-| SLVT share | at most 25% of cells | 0.9% after placement repair | place_select_w11 |
-| Idle power | at most 15% of full load | not measured | |
-| Bench, coverage, mutants | pass | 12 runs pass, coverage and mutants pass | `signoff --only bench,coverage,mutants` (adbc420) |
+| SLVT share | at most 25% of cells | 1.1% after placement repair | place_egress |
+| Idle power | at most 15% of full load | not measured on a routed design | |
+| Bench, coverage, mutants | pass | 12 runs pass; coverage and mutants pass (30 of 30, 20 of 20) | `signoff --only bench,coverage,mutants` (9ccd7c9) |
 
 `METRIC_WIDTH` is 11, the narrower of the accepted widths, because it comes
 nearer the planned cell count. The candidate spread of 1,020 still fits the
