@@ -8,6 +8,7 @@ NUM_CORES ?= 8
 .PHONY: check model-test cases cases-check bench unit smoke lint signoff-ci early signoff signoff-run
 
 include flow/flow.mk
+include checks/checks.mk
 
 # Run the checks that CI runs
 check:
@@ -53,6 +54,10 @@ early: place-global
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
 
-# Rebuild everything to GDS and the hand-off views, then judge it
+# Rebuild everything to GDS and the hand-off views, then judge it with the
+# sign-off command and the project's own checks of the final database
 signoff: final views
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES); \
+	status=$$?; \
+	$(MAKE) --no-print-directory own-checks CHECKS_PLACED_DB=build/flow/final.odb CHECKS_TREE_DB=build/flow/final.odb || status=1; \
+	exit $$status

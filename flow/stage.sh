@@ -37,6 +37,13 @@ if [ -f "$output" ] && [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ]; then
   exit 0
 fi
 
+# Only show the command under make -n, which still runs this script
+flags=${MAKEFLAGS%% *}
+if [ -n "$flags" ] && [ "${flags#-}" = "$flags" ] && [ "${flags#*n}" != "$flags" ]; then
+  echo "flow: $name would run: $*"
+  exit 0
+fi
+
 echo "flow: running $name"
 rm -f "$stamp"
 start=$(date +%s)

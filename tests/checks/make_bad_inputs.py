@@ -1,0 +1,94 @@
+#!/usr/bin/env python3
+# Bad inputs of the project's own checks
+
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
+HERE = os.path.dirname(os.path.abspath(__file__))
+BROKEN_CHAIN = 3
+
+
+# Tie the scan input of the middle flop of one chain low
+def broken_chain(arguments):
+    entries = [line.split() for line in open(arguments.chains) if line.strip() and not line.startswith("#")]
+    chain = [entry for entry in entries if entry[0] == str(BROKEN_CHAIN)]
+    name = chain[len(chain) // 2][2].replace("\\", "")
+    text = open(arguments.source).read()
+    escaped = "\\" + name + " " if re.search(r"[^A-Za-z0-9_]", name) else name + " "
+    start = text.find(" " + escaped)
+    assert start >= 0, f"flop {name} not found in {arguments.source}"
+    end = text.index(";", start)
+    instance = text[start:end]
+    broken, count = re.subn(r"\.SI\([^()]*\)", ".SI(1'b0)", instance)
+    assert count == 1, f"flop {name} has {count} SI connections"
+    with open(arguments.output, "w") as handle:
+        handle.write(text[:start] + broken + text[end:])
+    print(f"make_bad_inputs: tied SI of {name} (chain {BROKEN_CHAIN}, position {len(chain) // 2}) low in {arguments.output}")
+
+
+# Copy the RTL and leave the egress valid register without reset
+def no_reset(arguments):
+    os.makedirs(arguments.output, exist_ok=True)
+    for name in os.listdir(arguments.source):
+        if name.endswith(".sv"):
+            shutil.copy(os.path.join(arguments.source, name), arguments.output)
+    path = os.path.join(arguments.output, "bc_egress.sv")
+    text, count = re.subn(r"^\s*valid_q <= 1'b0;\n", "", open(path).read(), flags=re.M)
+    assert count == 1, f"{count} resets of valid_q found in bc_egress.sv"
+    with open(path, "w") as handle:
+        handle.write(text)
+    print(f"make_bad_inputs: {arguments.output} has valid_q in bc_egress.sv without reset")
+
+
+# Edit a database with one of the Tcl scripts beside this file
+def database(arguments, script):
+    env = dict(os.environ, BAD_SOURCE=os.path.abspath(arguments.source), BAD_OUTPUT=os.path.abspath(arguments.output))
+    command = ["openroad", "-no_init", "-threads", "4", "-exit", os.path.join(HERE, script)]
+    log = arguments.output + ".log"
+    with open(log, "w") as handle:
+        status = subprocess.run(command, cwd=ROOT, env=env, stdout=handle, stderr=subprocess.STDOUT).returncode
+    prefix = script.replace(".tcl", ":")
+    for line in open(log, errors="replace"):
+        if line.startswith(prefix):
+            print("make_bad_inputs: " + line[len(prefix):].strip())
+    if status != 0 or not os.path.exists(arguments.output):
+        sys.exit(f"make_bad_inputs: {script} failed with status {status}, see {log}")
+
+
+# Give the idle window the activity of the load window
+def idle_as_load(arguments):
+    shutil.copy(arguments.source, arguments.output)
+    print(f"make_bad_inputs: {arguments.output} is a copy of the load activity {arguments.source}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Make the bad inputs of the project's own checks")
+    parser.add_argument("kind", choices=["broken-chain", "no-reset", "slvt", "narrow-core", "late-clock", "idle-as-load"])
+    parser.add_argument("source")
+    parser.add_argument("output")
+    parser.add_argument("--chains", default="build/flow/scan_chains.txt")
+    arguments = parser.parse_args()
+    os.chdir(ROOT)
+    if os.path.isfile(arguments.output):
+        os.remove(arguments.output)
+    if arguments.kind == "broken-chain":
+        broken_chain(arguments)
+    elif arguments.kind == "no-reset":
+        no_reset(arguments)
+    elif arguments.kind == "slvt":
+        database(arguments, "swap_slvt.tcl")
+    elif arguments.kind == "narrow-core":
+        database(arguments, "narrow_core.tcl")
+    elif arguments.kind == "late-clock":
+        database(arguments, "delay_clock.tcl")
+    else:
+        idle_as_load(arguments)
+
+
+if __name__ == "__main__":
+    main()
