@@ -1,4 +1,4 @@
-# Physical flow through placement
+# Physical flow
 
 FLOW_MAKEFILE := $(lastword $(MAKEFILE_LIST))
 export FLOW_HOME ?= /opt/orfs/flow
@@ -13,8 +13,9 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 FLOW_COMMON = flow/setup.tcl flow/settings.tcl flow/basecaller.sdc flow/basecaller_flow.sdc
 FLOW_STAGE = flow/stage.sh
 
-.PHONY: synth floorplan pdn scan place-global place place-check
+.PHONY: synth floorplan pdn scan place-global place place-check cts route-global route final
 .PHONY: flow-synth flow-floorplan flow-pdn flow-scan flow-place-global flow-place flow-place-report
+.PHONY: flow-cts flow-route-global flow-route flow-final flow-stage-report
 
 synth:
 	@$(FLOW_STAGE) synth $(FLOW_BUILD)/synth.v \
@@ -48,6 +49,35 @@ place: place-global
 	@$(FLOW_STAGE) place-report $(FLOW_BUILD)/reports/place_shift.rpt \
 	  $(FLOW_BUILD)/4_place.odb flow/report_place.tcl $(FLOW_COMMON) \
 	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) flow-place-report
+
+cts: place
+	@$(FLOW_STAGE) cts $(FLOW_BUILD)/5_cts.odb \
+	  $(FLOW_BUILD)/4_place.odb flow/cts.tcl $(FLOW_COMMON) \
+	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) flow-cts
+	@$(FLOW_STAGE) cts-report $(FLOW_BUILD)/reports/cts_shift.rpt \
+	  $(FLOW_BUILD)/5_cts.odb flow/report_stage.tcl $(FLOW_COMMON) \
+	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) flow-stage-report REPORT_STAGE=cts
+
+route-global: cts
+	@$(FLOW_STAGE) route-global $(FLOW_BUILD)/5_1_grt.odb \
+	  $(FLOW_BUILD)/5_cts.odb flow/route_global.tcl $(FLOW_COMMON) \
+	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) flow-route-global
+	@$(FLOW_STAGE) route-global-report $(FLOW_BUILD)/reports/grt_shift.rpt \
+	  $(FLOW_BUILD)/5_1_grt.odb flow/report_stage.tcl $(FLOW_COMMON) \
+	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) flow-stage-report REPORT_STAGE=grt
+
+route: route-global
+	@$(FLOW_STAGE) route $(FLOW_BUILD)/5_route.odb \
+	  $(FLOW_BUILD)/5_1_grt.odb flow/route_detail.tcl $(FLOW_COMMON) \
+	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) flow-route
+
+final: route
+	@$(FLOW_STAGE) final $(FLOW_BUILD)/final.gds \
+	  $(FLOW_BUILD)/5_route.odb flow/final.tcl $(FLOW_COMMON) \
+	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) flow-final
+	@$(FLOW_STAGE) final-report $(FLOW_BUILD)/reports/final_shift.rpt \
+	  $(FLOW_BUILD)/6_final.odb flow/report_stage.tcl $(FLOW_COMMON) \
+	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) flow-stage-report REPORT_STAGE=final
 
 # Check a placed database, by default the one after repair
 FLOW_CHECK_DB = $(FLOW_BUILD)/4_place.odb
@@ -92,3 +122,51 @@ flow-place-report:
 	done; \
 	exit $$status
 
+
+flow-cts:
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/5_cts.log flow/cts.tcl
+
+flow-route-global:
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/5_1_grt.log flow/route_global.tcl
+
+flow-route:
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/5_route.log flow/route_detail.tcl
+
+# Fill and write the final database and DEF, then stream the GDS. The
+# technology's LEF paths count from the DEF's folder, or the GDS loses its vias.
+FLOW_KLAYOUT_TECH = $(FLOW_BUILD)/objects/final.lyt
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/asap7
+flow-final:
+	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/6_final.log flow/final.tcl
+	mkdir -p $(dir $(FLOW_KLAYOUT_TECH))
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_PLATFORM)/KLayout/asap7.lyt --output $(FLOW_KLAYOUT_TECH) \
+	  --lef-files $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach vt,L R SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(foreach macro,fakeram7_256x32 fakeram7_64x256 fakeram_256x128,$(FLOW_PLATFORM)/lef/$(macro).lef) \
+	  --reference-dir $(FLOW_BUILD)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=basecaller \
+	  -rd in_def=$(FLOW_BUILD)/6_final.def \
+	  -rd in_files="$(foreach vt,L R SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	  -rd seal_file= -rd layer_map= -rd out_file=$(FLOW_BUILD)/final.gds \
+	  -rd tech_file=$(FLOW_KLAYOUT_TECH) \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/logs/6_gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/logs/6_gds.log; exit 1; }
+	tail -5 $(FLOW_BUILD)/logs/6_gds.log
+	ln -sf 6_final.odb $(FLOW_BUILD)/final.odb
+
+flow-stage-report:
+	status=0; \
+	for mode in func shift; do \
+	  REPORT_STAGE=$(REPORT_STAGE) SIGNOFF_MODE=$$mode $(FLOW_OPENROAD) \
+	    -log $(FLOW_BUILD)/logs/report_$(REPORT_STAGE)_$$mode.log flow/report_stage.tcl || status=1; \
+	done; \
+	exit $$status
+
+# Write the hand-off views, each corner in a session of its own
+.PHONY: views
+views:
+	@test -f $(FLOW_BUILD)/final.odb -a -f $(FLOW_BUILD)/final.gds || { echo "views: no final database or GDS; run the routing stages first"; exit 1; }
+	mkdir -p $(FLOW_BUILD)/logs
+	for corner in SS TT FF; do \
+	  VIEW_CORNER=$$corner $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/7_views_$$corner.log flow/views.tcl || exit 1; \
+	done

@@ -1,0 +1,118 @@
+# Base caller clock tree
+
+set build_dir build/flow
+read_db $build_dir/4_place.odb
+source flow/setup.tcl
+source flow/settings.tcl
+read_sdc flow/basecaller_flow.sdc
+
+set start [clock seconds]
+proc progress {step} {
+  global start
+  puts "cts: $step done, [expr {[clock seconds] - $start}] s"
+}
+
+set block [ord::get_db_block]
+
+# Estimate clock wires on M5. The platform's clock estimate of 51 ohm/um
+# belongs to the lower layers, while the tree is routed on M4 to M7.
+set_wire_rc -clock -layer M5
+
+# Find the clock gates and the centroid of the sinks of each
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [string match u_*_gate/* [$inst getName]]} {
+    lappend gates $inst
+  }
+}
+if {[llength $gates] != 8} {
+  error "cts: expected 8 clock gates, found [llength $gates]"
+}
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+proc sink_centroid {net driver} {
+  set count 0
+  set x_sum 0.0
+  set y_sum 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $driver} {
+      continue
+    }
+    lassign [center [$iterm getInst]] x y
+    set x_sum [expr {$x_sum + $x}]
+    set y_sum [expr {$y_sum + $y}]
+    incr count
+  }
+  return [list $count [expr {$x_sum / $count}] [expr {$y_sum / $count}]]
+}
+
+# Find the clock port
+set port_box [[$block findBTerm clk_core] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0}]
+
+# Place each gate 15 um in from the clock port, on the line to its sinks.
+# The gates and the always-on flops then share a short root net, and every
+# long trunk is behind a gate, so that an idle block clocks only the root.
+set gate_reach [ord::microns_to_dbu 15.0]
+foreach gate $gates {
+  lassign [sink_centroid [[$gate findITerm GCLK] getNet] $gate] sinks x y
+  set distance [expr {hypot($x - $port_x, $y - $port_y)}]
+  set share [expr {min(1.0, $gate_reach / $distance)}]
+  set gate_x [expr {round($port_x + $share * ($x - $port_x))}]
+  set gate_y [expr {round($port_y + $share * ($y - $port_y))}]
+  $gate setLocation $gate_x $gate_y
+  $gate setPlacementStatus PLACED
+  puts [format "cts: %-24s %4d sinks, centroid %.1f %.1f um, gate at %.1f %.1f um" [$gate getName] $sinks \
+    [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]] \
+    [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $gate_y]]
+}
+detailed_placement
+progress "gate placement"
+
+# Leave the SRAMs on the tree builder's macro trees. Hung on the nearest leaf
+# of the branch register tree, the emission tables at the die corners came out
+# 150 ps late and missed hold by 134 ps. On their macro trees the tables
+# arrive near the register mean and the store banks up to 115 ps early, which
+# helps the 50 ps hold of their inputs.
+
+# Build the tree, each gated net with its own balanced subtree. The tree
+# builder stops with CTS-0118 on every dummy load cell that it picks, although
+# their masters are in the database, so it runs without dummy loads.
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+  -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+progress "clock_tree_synthesis"
+
+# Legalize the tree buffers
+detailed_placement
+progress "tree placement"
+
+# Read the constraints again, so that the port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc flow/basecaller_flow.sdc
+estimate_parasitics -placement
+report_clock_skew -scenes ss -digits 1
+report_clock_skew -scenes ff -digits 1
+
+# Repair the slews and loads of the new clock pins, then setup at both corners
+repair_design
+repair_timing -setup -skip_last_gasp
+progress "setup repair"
+
+# Repair hold at both corners with 10 ps of margin, for the change from
+# placement estimates to routed and extracted wires on short paths.
+repair_timing -hold -hold_margin 10
+progress "hold repair"
+
+# Connect the new buffers and legalize
+global_connect
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+progress "detailed placement"
+
+write_db $build_dir/5_cts.odb
+write_def $build_dir/5_cts.def
+puts "cts: wrote $build_dir/5_cts.odb and $build_dir/5_cts.def"

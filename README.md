@@ -14,8 +14,10 @@ is timed at 900 MHz (`clk_core`, 1,111 ps) at SS 0.63 V 100 C.
 ![Placed design: macros and placement density](runs/place.png)
 
 The design is not signed off. It has been carried through synthesis,
-floorplan, power grid, scan and placement; the clock tree, routing, GDS and
-the full sign-off run are still open.
+floorplan, power grid, scan, placement, clock tree and global routing; the
+detailed routing, the GDS, the hand-off views and the full sign-off run are
+still open. The clock tree and global route were run on an earlier netlist
+(commit a447696), before the last two RTL timing fixes.
 
 ## Targets and results
 
@@ -24,7 +26,9 @@ Each figure names the run that gave it. The run table and the records of the run
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Clock, func mode | 1,111 ps at SS with OCV | setup WNS -12.4 ps, TNS -303.7 ps after placement, ideal clocks | place_egress (9ccd7c9) |
-| Hold, every corner | no violation | -11.5 ps at FF after placement, before hold repair | place_egress |
+| Clock, after global route | 1,111 ps at SS with OCV | setup WNS -24.2 ps, TNS -872.8 ps on routed estimates | grt_layers (a447696) |
+| Hold, every corner | no violation | +12.8 ps at SS, +10.0 ps at FF after global route and hold repair | grt_layers (a447696) |
+| ACS loop skew | within the plan's 20 ps | 28.1 ps at SS, 19.7 ps at FF (estimate) | cts_macro_trees, own check clock_skew |
 | ACS loop | single cycle, no exception | single cycle, +71.1 ps after placement | place_egress |
 | Throughput | at least 0.85 new pulses per cycle | 0.8716 | bench `+test=workload` (9ccd7c9) |
 | Pulse records in | input 445 ps, ready out 500 ps | in the SDC; worst input path +1.0 ps after placement | place_egress |
@@ -33,8 +37,8 @@ Each figure names the run that gave it. The run table and the records of the run
 | Cells | 96,000 planned (at most 144,000 synthesized) | 120,730 synthesized | place_egress |
 | Layers | M1-M7 signal, M8-M9 power | signals M2-M7; supply straps also on M5-M7 (open) | place_egress |
 | Static IR drop | 2.5% per rail | not measured | |
-| SLVT share | at most 25% of cells | 1.1% after placement repair | place_egress |
-| Idle power | at most 15% of full load | not measured on a routed design | |
+| SLVT share | at most 25% of cells | 1.1% after placement repair, 1.49% after the clock tree | place_egress; cts_macro_trees |
+| Idle power | at most 15% of full load | 1.3% (0.529 of 39.401 mW), estimate on placement parasitics | cts_macro_trees, own check idle_power |
 | Bench, coverage, mutants | pass | 12 runs pass; coverage and mutants pass (30 of 30, 20 of 20) | `signoff --only bench,coverage,mutants` (9ccd7c9) |
 
 `METRIC_WIDTH` is 11, the narrower of the accepted widths, because it comes
@@ -60,7 +64,10 @@ Other targets:
 | `make bench` | All bench runs on the RTL with the project's Verilator runner |
 | `make unit` | Unit benches of the datapath modules |
 | `make place` | Synthesis, floorplan, power grid, scan and placement with repair |
-| `make signoff-run` | The whole sign-off run on the final database |
+| `make cts`, `make route-global`, `make route`, `make final` | Clock tree, global and detailed routing, fill and GDS |
+| `make views` | Hand-off views: LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS (not yet run) |
+| `make own-checks` | The project's own checks of the targets that `signoff` does not measure |
+| `make signoff` | Everything to GDS and the views, then `signoff` and the own checks |
 
 Stages are rebuilt when the content of their inputs changes. `build/` is a
 link to a folder under `/var/cache`, made by hand and never committed.
