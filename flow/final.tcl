@@ -5,9 +5,14 @@ read_db $build_dir/5_route.odb
 source flow/setup.tcl
 source flow/settings.tcl
 
-# Fill every empty site with plain fillers. Decap cells placed after the
-# route can break the spacing to wires already routed over them.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fill every empty site with plain fillers of all three flavors, since a gap
+# takes the implant of its neighbours. Decap cells placed after the route can
+# break the spacing to wires already routed over them.
+set fillers {}
+foreach flavor {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+filler_placement $fillers
 check_placement -verbose
 
 # Connect the supplies of every new cell

@@ -14,10 +14,10 @@ is timed at 900 MHz (`clk_core`, 1,111 ps) at SS 0.63 V 100 C.
 ![Placed design: macros and placement density](runs/place.png)
 
 The design is not signed off. It has been carried through synthesis,
-floorplan, power grid, scan, placement, clock tree and global routing; the
-detailed routing, the GDS, the hand-off views and the full sign-off run are
-still open. The clock tree and global route were run on an earlier netlist
-(commit a447696), before the last two RTL timing fixes.
+floorplan, power grid, scan, placement, clock tree, global routing and
+detailed routing (no router marker left); fill, the GDS, the hand-off views
+and the full sign-off run are still open. The clock tree and routing were run
+on an earlier netlist (commit a447696), before the last two RTL timing fixes.
 
 ## Targets and results
 
@@ -35,7 +35,7 @@ Each figure names the run that gave it. The run table and the records of the run
 | Base calls out | output 610 ps, ready in 555 ps | in the SDC; worst output path +5.4 ps after placement | place_egress |
 | Outline | 1.6:1, 48% starting utilization | 269.028 x 169.020 um, 48% at floorplan | place_egress |
 | Cells | 96,000 planned (at most 144,000 synthesized) | 120,730 synthesized | place_egress |
-| Layers | M1-M7 signal, M8-M9 power | signals M2-M7; supply straps also on M5-M7 (open) | place_egress |
+| Layers | M1-M7 signal, M8-M9 power | signals routed on M2-M7, none above M7; supply straps also on M5-M7 (open) | route_first (a447696) |
 | Static IR drop | 2.5% per rail | not measured | |
 | SLVT share | at most 25% of cells | 1.1% after placement repair, 1.49% after the clock tree | place_egress; cts_macro_trees |
 | Idle power | at most 15% of full load | 1.3% (0.529 of 39.401 mW), estimate on placement parasitics | cts_macro_trees, own check idle_power |
