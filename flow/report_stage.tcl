@@ -162,7 +162,9 @@ foreach corner {ss ff} {
   }
   report_clock_skew -scenes $corner -digits 1
 
-  # Report the worst path of each group
+  # Report the worst path, then the worst of each group
+  sta::report_line "==== $stage $mode $corner: worst setup path"
+  report_checks -path_delay max -scenes $corner -fields {fanout cap slew} -digits 1
   foreach {group arguments} $groups {
     sta::report_line "==== $stage $mode $corner: worst setup path, $group"
     if {[llength [lindex $arguments 1]] == 0 || [llength [lindex $arguments end]] == 0} {

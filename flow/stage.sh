@@ -38,7 +38,8 @@ if [ -f "$output" ] && [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$hash" ]; then
 fi
 
 # Only show the command under make -n, which still runs this script
-flags=${MAKEFLAGS%% *}
+flags=${MAKEFLAGS:-}
+flags=${flags%% *}
 if [ -n "$flags" ] && [ "${flags#-}" = "$flags" ] && [ "${flags#*n}" != "$flags" ]; then
   echo "flow: $name would run: $*"
   exit 0

@@ -17,12 +17,12 @@ place_egress        2026-12-25 9ccd7c9 placement -12.4  -303.7 -11.5    0       
 cts_tables_on_leaf  2026-12-25 a447696 clock     -37.1  -4,967 +1.5                    14,551
 cts_macro_trees     2026-12-25 a447696 clock     -39.2  -5,095 +7.2                    14,503
 grt_layers          2026-12-25 a447696 global    -24.2  -872.8 +10.0    0
-route_first         2026-12-25 a447696 detailed                         0        0
+route_first         2026-12-25 a447696 final     -23.1  -155.2 +0.4     0        0     14,617
 =================== ========== ======= ========= ====== ====== ======== ======== ===== =========
 
 The records are ``place_trial.rst`` for the placement runs,
 ``cts_sram_clocks.rst`` for both clock tree runs, ``grt_layers.rst`` for the
-global route and ``route_first.rst`` for the detailed route, whose timing was
-not yet extracted. The clock tree and routing runs start from the placement
-of ``place_select_w11``, and their stage scripts were not yet committed when
-they ran.
+global route and ``route_first.rst`` for the detailed route and the final
+database, timed on its extracted SPEF. The clock tree and routing runs start
+from the placement of ``place_select_w11``, and their stage scripts were not
+yet committed when they ran.

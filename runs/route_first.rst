@@ -43,6 +43,37 @@ M7     2,622               1,836
 ====== =================== ====================
 
 The guide column is the global router's demand in its own units, so only the
-split between layers compares. Timing was not measured on this database: the
-extracted figures belong to the final stage, which fills the rows and writes
-the SPEF. The router's checker was not run again afresh, nor KLayout's deck.
+split between layers compares.
+
+The final stage (``make final``, 84 s) filled the rows with 709,792 fillers of
+all three flavors, after a first attempt stopped with ``[ERROR DPL-0050] No
+fillers found for RVTN.`` on LVT fillers alone. It wrote ``6_final.odb``, the
+DEF, the netlist and the SPEF, and streamed ``build/flow/final.gds`` with the
+kit's KLayout technology, read from the DEF's folder. The SRAMs stay empty
+cells in the GDS, since the kit has no layout for them.
+
+Timing on the extracted SPEF, read for each corner, in func with the sign-off
+SDC (``build/flow/reports/final_func.rpt``)::
+
+    final func ss: setup WNS -23.1 ps, TNS -155.2 ps, hold WNS 11.1 ps, TNS 0.0 ps
+    final func ff: setup WNS 134.6 ps, TNS 0.0 ps, hold WNS 0.4 ps, TNS 0.0 ps
+    final func ss: clock acs_loop            704    414.3    424.5    437.3     23.0
+
+=================================== ========== ===========
+Func (ps)                           grt_layers route_first
+=================================== ========== ===========
+Setup WNS, SS                       -24.2      -23.1
+Setup TNS, SS                       -872.8     -155.2
+Hold WNS, SS                        +12.8      +11.1
+Hold WNS, FF                        +10.0      +0.4
+ACS loop, SS                                   +73.7
+P3 penalty to candidate, SS                    +4.4
+Into the SRAMs, SS                             -9.0
+ACS loop register skew, SS / FF                23.0 / 19.1
+=================================== ========== ===========
+
+The hold margin of 10 ps used in repair was mostly spent at FF (+0.4 ps
+left). The worst setup path overall was not printed by this run's report,
+which listed only the worst path of each group; the report now prints it.
+The router's checker was not run again afresh, nor KLayout's DRC deck or an
+LVS.
