@@ -815,117 +815,77 @@ Power grid
 ----------
 
 Signals route on M2 to M7, and the clock on M4 to M7. M1 is left to the cell
-pins and the rails. The grid has rails on M1 and M2 and straps on M5 to M9,
-with the block pins on M9. Each strap pitch below holds one VDD and one VSS
-strap.
+pins and the rails. The supplies use the rails on M1 and M2 and only M8 and M9
+above them, so M3 to M7 carry nothing of the grid but the pads of its via
+stacks.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 18 16 16 16 22
+   :widths: 14 26 14 16 30
 
    * - Layer
-     - Direction
+     - Shapes
      - Width (um)
-     - Spacing (um)
      - Pitch (um)
      - Joined to
    * - M1, M2
      - rails along the rows
      - 0.018
-     -
-     - 0.54
-     - each other, M5
-   * - M5
-     - vertical
-     - 0.12
-     - 0.072
-     - 5.4
-     - M2, M6, SRAM M4 pins
-   * - M6
-     - horizontal
-     - 0.288
-     - 0.096
-     - 5.4
-     - M5, M7
-   * - M7
-     - vertical
-     - 0.544
-     - 0.5
-     - 10.8
-     - M6, M8
+     - 0.54 a net
+     - each other, M9
    * - M8
-     - horizontal
+     - horizontal straps over the SRAMs only
      - 1.6
-     - 1.0
-     - 21.6
-     - M7, M9
+     - 21.6 a net
+     - M9
    * - M9
-     - vertical
-     - 1.6
+     - vertical straps, the block pins
      - 1.0
-     - 21.6
-     - M8, block pins
+     - 5.4 a net
+     - rails, SRAM pins, M8
 
-The V6 cuts between M6 and M7 are placed at a 0.078 um pitch, because pdngen
-packs them 34 nm apart and the deck wants 45 nm. The V8 cuts between M8 and M9
-are placed at 0.114 um, wider than pdngen places them, because the GDS check
-of the wires fails otherwise. Each SRAM joins its M4 supply pins to the M5
-straps that cross it, two of each net over a 256x32 macro, three over a
-256x128 and six over a 64x256. M9 has 13 straps of each net.
+Each rail is stacked straight up to every M9 strap of its net that crosses it,
+one cut a level at a cut pitch of 0.114 um. At that pitch V6 keeps the deck's
+45 nm spacing, which pdngen's own arrays break, and V8 passes the GDS wire
+check. The M4 supply pins of each SRAM are stacked the same way, two cuts wide,
+to the M9 straps above them. M8 cannot run over the rows, because a strap along
+the rails under it cuts them off from their stacks (pdngen stops with
+PDN-0179). The M8 landings of the stacks are widened to 0.1 um, since pdngen
+draws them 40 nm tall against the deck's 60 nm minimum width.
 
 The limit is a static drop of 2.5% on each rail, with the macro powers of the
 requirements (2.0 mW for each 256x128, 1.6 mW for each 64x256 and 1.2 mW for
 each 256x32, 11.2 mW in all). The sign-off check takes it at the typical
 corner, 17.5 mV at 0.7 V. The grid is sized against the harsher 15.8 mV of
-0.63 V, with the current drawn at 0.63 V. The cell power is estimated at
-0.7 W/mm² of core, ``J = 1.2 uA/um²``, and the SRAMs draw about 2.3 uA/um² over
-their own area. A strap of ``r`` ohm/um that drains a band of width ``P`` and
-is fed every ``L`` um drops ``J P r L² / 8``.
+0.63 V. The cells are taken at 4 W/mm² where they are densest, 6.3 uA/um² at
+0.63 V. A line of ``r`` ohm/um that drains a band ``P`` um wide and is fed at
+both ends ``L`` um apart drops ``J P r L² / 8``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 18 15 15 30
+   :widths: 40 60
 
-   * - Layer
-     - r (ohm/um)
-     - P (um)
-     - L (um)
+   * - Part
      - Drop (mV)
-   * - M1 and M2 rails
-     - 28, together
-     - 0.54
-     - 5.4
-     - 0.1
-   * - M5
-     - 3.9
-     - 5.4
-     - 5.4
-     - 0.1
-   * - M6
-     - 1.3
-     - 5.4
-     - 10.8
-     - 0.1
-   * - M7
-     - 0.74
-     - 10.8
-     - 21.6
-     - 0.6
-   * - M8
-     - 0.25
-     - 21.6
-     - 21.6
-     - 0.4
-   * - M9
-     - fed over its length by the block pins
-     -
-     -
+   * - M1 and M2 rails, 28 ohm/um together, ``P`` = 0.54, ``L`` = 5.4
+     - 0.4, and 1.4 where a row ends at an SRAM up to 5.4 um past its last stack
+   * - Stack from M2 to M9, 81 ohm, 18 uA
+     - 1.5
+   * - Stacks from M4 to M9 over a 256x32 table, at least 35 for 1.9 mA
+     - 1.6
+   * - M9 straps, fed over their length as block pins
      - 0
 
-The via stacks add about 0.5 mV, so each rail drops near 2 mV, an eighth of
-the limit. That leaves room for a cell power four times the estimate. These
-figures are estimates. No run has measured the static drop yet, because it
-needs a routed database and the workload's power.
+Each rail therefore drops about 3 mV at the block pins. A strap every 5.4 um
+a net puts both nets over the 8.4 um emission tables, the narrowest SRAMs, and
+keeps every rail end beside an SRAM within 5.4 um of a stack of each net.
+
+The drop was solved on the placed database, before the clock tree, with
+default activity and the macro powers above (run ``pdn_m8_m9``). It was 12.0 mV
+(1.72%) on VDD and 7.1 mV (1.01%) on VSS at 0.7 V, and 13.3 mV (2.12%) on VDD
+at 0.63 V with the same power. The worst VDD point is the cluster of clock
+gates beside the clock port, which before the tree drive their gated nets
+alone. The grid takes 2.7% of the M3 tracks, 5.9% of M5 and 6.6% of M7.
 
 Threshold voltages
 ------------------
