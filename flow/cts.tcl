@@ -4,6 +4,7 @@ set build_dir build/flow
 read_db $build_dir/4_place.odb
 source flow/setup.tcl
 source flow/settings.tcl
+source flow/clock_arrival.tcl
 read_sdc flow/basecaller_flow.sdc
 
 set start [clock seconds]
@@ -72,12 +73,6 @@ foreach gate $gates {
 detailed_placement
 progress "gate placement"
 
-# Leave the SRAMs on the tree builder's macro trees. Hung on the nearest leaf
-# of the branch register tree, the emission tables at the die corners came out
-# 150 ps late and missed hold by 134 ps. On their macro trees the tables
-# arrive near the register mean and the store banks up to 115 ps early, which
-# helps the 50 ps hold of their inputs.
-
 # Build the tree, each gated net with its own balanced subtree. The tree
 # builder stops with CTS-0118 on every dummy load cell that it picks, although
 # their masters are in the database, so it runs without dummy loads.
@@ -95,6 +90,49 @@ read_sdc flow/basecaller_flow.sdc
 estimate_parasitics -placement
 report_clock_skew -scenes ss -digits 1
 report_clock_skew -scenes ff -digits 1
+
+# Delay the SRAMs that their macro trees clock early. The store banks came out
+# up to 150 ps ahead of the registers, which cost setup on their address and
+# data pins. A lead of 60 ps is kept for the 50 ps hold time of those pins.
+set register_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {![string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend register_pins [get_full_name $pin]
+  }
+}
+sta::worst_slack -max
+lassign [arrival_spread $register_pins ss] count low register_mean
+set sram_lead 60.0
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set delay_count 0
+foreach inst [get_cells -filter {ref_name =~ fakeram*} *] {
+  set pin [get_full_name $inst]/clk
+  set before [clock_arrival $pin ss]
+  set box [[[sta::sta_to_db_inst $inst] findITerm clk] getBBox]
+  set x [expr {[$box xMin] - [ord::microns_to_dbu 2.0]}]
+  set y [$box yMin]
+  set added 0
+  while {[clock_arrival $pin ss] < $register_mean - $sram_lead && $added < 8} {
+    set buffer [odb::dbInst_create $block $delay_master sram_clock_delay_$delay_count]
+    set net [odb::dbNet_create $block sram_clock_delay_$delay_count]
+    $net setSigType CLOCK
+    set clock_pin [[sta::sta_to_db_inst $inst] findITerm clk]
+    set upstream [$clock_pin getNet]
+    $clock_pin disconnect
+    [$buffer findITerm A] connect $upstream
+    [$buffer findITerm Y] connect $net
+    $clock_pin connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr delay_count
+    estimate_parasitics -placement
+    sta::worst_slack -max
+    incr added
+  }
+  puts [format "cts: %-40s clock %.1f -> %.1f ps at SS, register mean %.1f ps, %d buffers" $pin $before \
+    [clock_arrival $pin ss] $register_mean $added]
+}
+progress "SRAM clock delay"
 
 # Repair the slews and loads of the new clock pins, then setup at both corners
 repair_design

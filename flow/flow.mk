@@ -11,6 +11,7 @@ FLOW_OPENROAD = openroad -no_init -threads $(FLOW_THREADS) -exit
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 FLOW_COMMON = flow/setup.tcl flow/settings.tcl flow/basecaller.sdc flow/basecaller_flow.sdc
+FLOW_CLOCK = flow/clock_arrival.tcl
 FLOW_STAGE = flow/stage.sh
 
 .PHONY: synth floorplan pdn scan place-global place place-check cts route-global route final
@@ -52,10 +53,10 @@ place: place-global
 
 cts: place
 	@$(FLOW_STAGE) cts $(FLOW_BUILD)/5_cts.odb \
-	  $(FLOW_BUILD)/4_place.odb flow/cts.tcl $(FLOW_COMMON) \
+	  $(FLOW_BUILD)/4_place.odb flow/cts.tcl $(FLOW_CLOCK) $(FLOW_COMMON) \
 	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) flow-cts
 	@$(FLOW_STAGE) cts-report $(FLOW_BUILD)/reports/cts_shift.rpt \
-	  $(FLOW_BUILD)/5_cts.odb flow/report_stage.tcl $(FLOW_COMMON) \
+	  $(FLOW_BUILD)/5_cts.odb flow/report_stage.tcl $(FLOW_CLOCK) $(FLOW_COMMON) \
 	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) flow-stage-report REPORT_STAGE=cts
 
 route-global: cts
@@ -63,7 +64,7 @@ route-global: cts
 	  $(FLOW_BUILD)/5_cts.odb flow/route_global.tcl $(FLOW_COMMON) \
 	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) flow-route-global
 	@$(FLOW_STAGE) route-global-report $(FLOW_BUILD)/reports/grt_shift.rpt \
-	  $(FLOW_BUILD)/5_1_grt.odb flow/report_stage.tcl $(FLOW_COMMON) \
+	  $(FLOW_BUILD)/5_1_grt.odb flow/report_stage.tcl $(FLOW_CLOCK) $(FLOW_COMMON) \
 	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) flow-stage-report REPORT_STAGE=grt
 
 route: route-global
@@ -76,7 +77,7 @@ final: route
 	  $(FLOW_BUILD)/5_route.odb flow/final.tcl $(FLOW_COMMON) \
 	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) flow-final
 	@$(FLOW_STAGE) final-report $(FLOW_BUILD)/reports/final_shift.rpt \
-	  $(FLOW_BUILD)/6_final.odb flow/report_stage.tcl $(FLOW_COMMON) \
+	  $(FLOW_BUILD)/6_final.odb flow/report_stage.tcl $(FLOW_CLOCK) $(FLOW_COMMON) \
 	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) flow-stage-report REPORT_STAGE=final
 
 # Check a placed database, by default the one after repair
