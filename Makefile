@@ -59,5 +59,5 @@ signoff-run:
 signoff: final views
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES); \
 	status=$$?; \
-	$(MAKE) --no-print-directory own-checks CHECKS_PLACED_DB=build/flow/final.odb CHECKS_TREE_DB=build/flow/final.odb || status=1; \
+	$(MAKE) --no-print-directory own-checks CHECKS_PLACED_DB=build/flow/final.odb CHECKS_TREE_DB=build/flow/final.odb CHECKS_SPEF=build/flow/6_final.spef || status=1; \
 	exit $$status

@@ -465,6 +465,13 @@ skew of two subtrees, 40 ps, on top of the budget of the path. The egress gate
 stays open while a word waits, because ``call_ready`` must not reach a gate
 enable.
 
+A gate near the root is clocked about 360 ps before the registers that
+launch its enable, so each enable path has that much less than a cycle. The
+store gate's enable is decoded from the traceback position through the
+survivor store's request logic and does not fit, so the gate's own clock pin
+is delayed by about 60 ps with buffers after the tree is built. That moves the
+store banks' clocks later by the same amount.
+
 Idle power
 ~~~~~~~~~~
 

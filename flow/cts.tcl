@@ -57,6 +57,7 @@ set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0}]
 # Place each gate 15 um in from the clock port, on the line to its sinks.
 # The gates and the always-on flops then share a short root net, and every
 # long trunk is behind a gate, so that an idle block clocks only the root.
+
 set gate_reach [ord::microns_to_dbu 15.0]
 foreach gate $gates {
   lassign [sink_centroid [[$gate findITerm GCLK] getNet] $gate] sinks x y
@@ -91,6 +92,46 @@ estimate_parasitics -placement
 report_clock_skew -scenes ss -digits 1
 report_clock_skew -scenes ff -digits 1
 
+# Put a delay buffer in front of one clock pin, beside it
+set delay_count 0
+proc delay_clock_pin {iterm master} {
+  global block delay_count
+  set buffer [odb::dbInst_create $block $master clock_delay_$delay_count]
+  set net [odb::dbNet_create $block clock_delay_$delay_count]
+  incr delay_count
+  $net setSigType CLOCK
+  set upstream [$iterm getNet]
+  $iterm disconnect
+  [$buffer findITerm A] connect $upstream
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  set box [$iterm getBBox]
+  $buffer setLocation [expr {max([$box xMin] - [ord::microns_to_dbu 2.0], 0)}] [$box yMin]
+  $buffer setPlacementStatus PLACED
+}
+proc update_clock_arrivals {} {
+  estimate_parasitics -placement
+  sta::worst_slack -max
+}
+
+# Delay the store gate's clock by 60 ps. The root tree clocks every gate at
+# about 113 ps at SS, wherever it stands, while this gate's enable is decoded
+# from the traceback position through the survivor store's request logic and
+# launched near 475 ps. That path missed setup by 494 ps before repair and by
+# 13.7 ps after it. The delay also moves the store banks nearer the registers.
+set delay_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set store_clock [[$block findInst u_store_gate/u_cell] findITerm CLK]
+update_clock_arrivals
+set before [clock_arrival u_store_gate/u_cell/CLK ss]
+set added 0
+while {[clock_arrival u_store_gate/u_cell/CLK ss] < $before + 60.0 && $added < 4} {
+  delay_clock_pin $store_clock $delay_buffer
+  update_clock_arrivals
+  incr added
+}
+puts [format "cts: u_store_gate/u_cell/CLK clock %.1f -> %.1f ps at SS, %d buffers" $before \
+  [clock_arrival u_store_gate/u_cell/CLK ss] $added]
+
 # Delay the SRAMs that their macro trees clock early. The store banks came out
 # up to 150 ps ahead of the registers, which cost setup on their address and
 # data pins. A lead of 60 ps is kept for the 50 ps hold time of those pins.
@@ -100,33 +141,15 @@ foreach pin [all_registers -clock_pins] {
     lappend register_pins [get_full_name $pin]
   }
 }
-sta::worst_slack -max
 lassign [arrival_spread $register_pins ss] count low register_mean
 set sram_lead 60.0
-set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set delay_count 0
 foreach inst [get_cells -filter {ref_name =~ fakeram*} *] {
   set pin [get_full_name $inst]/clk
   set before [clock_arrival $pin ss]
-  set box [[[sta::sta_to_db_inst $inst] findITerm clk] getBBox]
-  set x [expr {[$box xMin] - [ord::microns_to_dbu 2.0]}]
-  set y [$box yMin]
   set added 0
   while {[clock_arrival $pin ss] < $register_mean - $sram_lead && $added < 8} {
-    set buffer [odb::dbInst_create $block $delay_master sram_clock_delay_$delay_count]
-    set net [odb::dbNet_create $block sram_clock_delay_$delay_count]
-    $net setSigType CLOCK
-    set clock_pin [[sta::sta_to_db_inst $inst] findITerm clk]
-    set upstream [$clock_pin getNet]
-    $clock_pin disconnect
-    [$buffer findITerm A] connect $upstream
-    [$buffer findITerm Y] connect $net
-    $clock_pin connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    incr delay_count
-    estimate_parasitics -placement
-    sta::worst_slack -max
+    delay_clock_pin [[sta::sta_to_db_inst $inst] findITerm clk] $delay_buffer
+    update_clock_arrivals
     incr added
   }
   puts [format "cts: %-40s clock %.1f -> %.1f ps at SS, register mean %.1f ps, %d buffers" $pin $before \

@@ -80,6 +80,17 @@ final: route
 	  $(FLOW_BUILD)/6_final.odb flow/report_stage.tcl $(FLOW_CLOCK) $(FLOW_COMMON) \
 	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) flow-stage-report REPORT_STAGE=final
 
+# Timing ECO on the routed database: extract it, repair on the extracted
+# parasitics, and route the touched nets again into 5_eco.odb
+.PHONY: eco
+eco: route
+	@$(FLOW_STAGE) route-extract $(FLOW_BUILD)/5_route.spef \
+	  $(FLOW_BUILD)/5_route.odb flow/extract.tcl flow/setup.tcl flow/settings.tcl \
+	  -- env EXTRACT_DB=5_route $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/5_route_extract.log flow/extract.tcl
+	@$(FLOW_STAGE) eco $(FLOW_BUILD)/5_eco.odb \
+	  $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.spef flow/eco.tcl $(FLOW_COMMON) \
+	  -- $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/5_eco.log flow/eco.tcl
+
 # Check a placed database, by default the one after repair
 FLOW_CHECK_DB = $(FLOW_BUILD)/4_place.odb
 place-check:

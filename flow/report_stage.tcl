@@ -30,8 +30,9 @@ if {$stage eq "cts"} {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 } elseif {$stage eq "grt"} {
-  read_guides $build_dir/route.guide
-  estimate_parasitics -global_routing
+  foreach corner {ss ff} {
+    read_spef -corner $corner $build_dir/5_1_grt.spef
+  }
 } else {
   foreach corner {ss ff} {
     read_spef -corner $corner $build_dir/6_final.spef

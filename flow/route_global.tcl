@@ -100,7 +100,7 @@ check_antennas -report_file $report_dir/grt_antennas.rpt
 check_placement -verbose
 progress "repair_antennas"
 
-estimate_parasitics -global_routing
+estimate_parasitics -global_routing -spef_file $build_dir/5_1_grt.spef
 report_slack "repaired"
 
 # Time the func mode as sign-off reads it
@@ -127,10 +127,14 @@ write_db $build_dir/5_1_grt.odb
 puts "route_global: wrote $build_dir/5_1_grt.odb and $build_dir/route.guide"
 
 # Stop the flow before detailed routing on any overflow, or with setup more
-# than 30 ps short at SS, which the detailed route would not make up.
+# than 30 ps short at SS, which the detailed route would not make up. Setting
+# FLOW_ROUTE_ANYWAY to 1 goes on past a timing miss, to measure a whole pass.
 set total_overflow [lindex [dict get $overflow Total] 1]
 if {$total_overflow > 0 || $setup_wns < -30.0} {
   puts [format "route_global: STOP, overflow %d, func SS setup WNS %.1f ps" $total_overflow $setup_wns]
-  exit 1
+  if {$total_overflow > 0 || ![info exists ::env(FLOW_ROUTE_ANYWAY)] || $::env(FLOW_ROUTE_ANYWAY) ne "1"} {
+    exit 1
+  }
+  puts "route_global: going on to detailed route, since FLOW_ROUTE_ANYWAY is 1"
 }
 puts [format "route_global: ready for detailed route, func SS setup WNS %.1f ps" $setup_wns]

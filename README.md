@@ -90,4 +90,4 @@ cases and bench).
 
 ## Open items
 
-Open items of the sign-off stand in `signoff/pending` and `tb/pending`.
+Open items of the sign-off stand in `signoff/pending`.
