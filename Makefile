@@ -55,7 +55,10 @@ signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
 
 # Rebuild everything to GDS and the hand-off views, then judge it with the
-# sign-off command and the project's own checks of the final database
+# sign-off command and the project's own checks of the final database. A
+# setup miss at global route goes on to detailed routing here, since sign-off
+# measures it.
+signoff: export FLOW_ROUTE_ANYWAY = 1
 signoff: final views
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES); \
 	status=$$?; \

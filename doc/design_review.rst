@@ -177,6 +177,8 @@ Status
 Every bench run named in the last column passes on the RTL (``signoff run
 --only bench``, and ``tb/run.sh``: 12 passed, 0 failed). The floorplan check
 and the trial synthesis report by unit pass at placement (run
-place_select_w11). Gate-level runs from random starts, the four-state Icarus
-run, sign-off port timing and hold at SS and FF have not been run yet,
-because the flow stops after placement in this revision.
+place_select_w11). On the routed database of run route_second, the bench
+runs pass on the synthesized and final netlists from random starts and from
+all ones, the four-state Icarus run passes, and the port paths meet setup
+and hold at SS, TT and FF. Hold at FF misses by 9.4 ps on one scan hop, which
+no row of the table covers.

@@ -5,6 +5,22 @@ read_db $build_dir/5_route.odb
 source flow/setup.tcl
 source flow/settings.tcl
 
+# Rename each net that shares an instance's name, as the clock delay buffers
+# of the tree stage and their outputs do. Yosys and Verilator stop on such a
+# netlist.
+set block [ord::get_db_block]
+set instance_names [dict create]
+foreach inst [$block getInsts] {
+  dict set instance_names [$inst getName] 1
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $instance_names $name]} {
+    $net rename ${name}_net
+    puts "final: net $name renamed ${name}_net"
+  }
+}
+
 # Fill every empty site with plain fillers of all three flavors, since a gap
 # takes the implant of its neighbours. Decap cells placed after the route can
 # break the spacing to wires already routed over them.

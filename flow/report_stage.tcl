@@ -31,7 +31,7 @@ if {$stage eq "cts"} {
   estimate_parasitics -placement
 } elseif {$stage eq "grt"} {
   foreach corner {ss ff} {
-    read_spef -corner $corner $build_dir/5_1_grt.spef
+    read_spef -corner $corner $build_dir/5_1_grt_$corner.spef
   }
 } else {
   foreach corner {ss ff} {

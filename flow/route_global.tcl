@@ -100,6 +100,7 @@ check_antennas -report_file $report_dir/grt_antennas.rpt
 check_placement -verbose
 progress "repair_antennas"
 
+# Keep the estimate for the stage report, as 5_1_grt_ss.spef and 5_1_grt_ff.spef
 estimate_parasitics -global_routing -spef_file $build_dir/5_1_grt.spef
 report_slack "repaired"
 

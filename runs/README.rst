@@ -7,22 +7,32 @@ one the run reached. Timing is the func mode at SS with the sign-off SDC
 stage, without the 8,179 um2 of macros. DRC counts the router's markers and is
 empty before detailed routing.
 
-=================== ========== ======= ========= ====== ====== ======== ======== ===== =========
-Run                 Date       Commit  Stage     WNS    TNS    Hold WNS Overflow DRC   Area um2
-=================== ========== ======= ========= ====== ====== ======== ======== ===== =========
-place_csa_w12       2026-12-25 f747bb0 placement -67.7  -81.7  +24.3    0              not kept
-place_select_w11    2026-12-25 a447696 placement -23.0  -874.0 -11.3    0              13,314
-place_p3_array      2026-12-25 a33add0 placement -31.9  -5,561 -9.1     0              13,009
-place_egress        2026-12-25 9ccd7c9 placement -12.4  -303.7 -11.5    0              13,181
-pdn_m8_m9           2026-12-25 775b724 placement -23.0  -874.0          0              
-cts_tables_on_leaf  2026-12-25 a447696 clock     -37.1  -4,967 +1.5                    14,551
-cts_macro_trees     2026-12-25 a447696 clock     -39.2  -5,095 +7.2                    14,503
-grt_layers          2026-12-25 a447696 global    -24.2  -872.8 +10.0    0
-route_first         2026-12-25 a447696 final     -23.1  -155.2 +0.4     0        0     14,617
-=================== ========== ======= ========= ====== ====== ======== ======== ===== =========
+=================== ========== ======= ========= ====== ======= ======== ======== ===== =========
+Run                 Date       Commit  Stage     WNS    TNS     Hold WNS Overflow DRC   Area um2
+=================== ========== ======= ========= ====== ======= ======== ======== ===== =========
+place_csa_w12       2026-12-25 f747bb0 placement -67.7  -81.7   +24.3    0              not kept
+place_select_w11    2026-12-25 a447696 placement -23.0  -874.0  -11.3    0              13,314
+place_p3_array      2026-12-25 a33add0 placement -31.9  -5,561  -9.1     0              13,009
+place_egress        2026-12-25 9ccd7c9 placement -12.4  -303.7  -11.5    0              13,181
+pdn_m8_m9           2026-12-25 775b724 placement -23.0  -874.0           0
+cts_tables_on_leaf  2026-12-25 a447696 clock     -37.1  -4,967  +1.5                    14,551
+cts_macro_trees     2026-12-25 a447696 clock     -39.2  -5,095  +7.2                    14,503
+grt_layers          2026-12-25 a447696 global    -24.2  -872.8  +10.0    0
+route_first         2026-12-25 a447696 final     -23.1  -155.2  +0.4     0        0     14,617
+cts_store_root      2026-12-25 87dcea9 clock     -13.7  -73.8   +9.0                    14,429
+cts_balance_levels  2026-12-25 87dcea9 clock     -19.6  -278.9  +6.9                    14,333
+place_gate_latency  2026-12-25 87dcea9 placement -68.7  -33,511 -11.5
+cts_store_delay     2026-12-25 b3413e5 clock     -9.4   -54.1   +6.6                    14,501
+grt_store_delay     2026-12-25 b3413e5 global    -38.6  -13,828 +10.0    0
+eco_trial           2026-12-25 b3413e5 ECO       -1.4           +4.2              2
+route_second        2026-12-25 b3413e5 final     -18.2  -749.5  -9.4     0        0     14,536
+=================== ========== ======= ========= ====== ======= ======== ======== ===== =========
 
 The records are ``place_trial.rst`` for the placement runs,
-``cts_sram_clocks.rst`` for both clock tree runs, ``grt_layers.rst`` for the
+``cts_sram_clocks.rst`` for both clock tree runs of the earlier netlist,
+``cts_store_gate.rst`` for the tree runs of the current one and the
+``place_gate_latency`` trial, ``eco_trial.rst`` for the ECO on the database of
+``route_first``, ``route_second.rst`` for the second routed pass, ``grt_layers.rst`` for the
 global route and ``route_first.rst`` for the detailed route and the final
 database, timed on its extracted SPEF. ``pdn_m8_m9.rst`` records the grid on
 M8 and M9, placed on the floorplan of ``place_select_w11`` with that run's

@@ -11,35 +11,44 @@ write the emission tables and the penalty and control registers and are read
 back on the call stream. The block is flat on ASAP7 with seven SRAM macros and
 is timed at 900 MHz (`clk_core`, 1,111 ps) at SS 0.63 V 100 C.
 
-![Placed design: macros and placement density](runs/place.png)
+![Routed design](runs/final.png)
 
-The design is not signed off. It has been carried through synthesis,
-floorplan, power grid, scan, placement, clock tree, global routing and
-detailed routing (no router marker left); fill, the GDS, the hand-off views
-and the full sign-off run are still open. The clock tree and routing were run
-on an earlier netlist (commit a447696), before the last two RTL timing fixes.
+The design is not signed off. It has been carried from synthesis to a routed
+database, a GDS and the hand-off views, and judged by a whole `signoff` run
+in both modes at SS, TT and FF (run `route_second`). Every check passes
+except three, which stand in `signoff/pending`: setup at SS (-18.2 ps on the
+P3 penalty path into the ACS loop), hold at FF (-9.4 ps on one scan hop),
+and slew (11 data pins over 320 ps at SS, 8 clock pins over 60 ps at TT).
+With those rows the verdict is SIGNOFF OPEN. The RTL is not frozen yet,
+because the P3 path may need a change in the RTL.
 
 ## Targets and results
 
-Each figure names the run that gave it. The run table and the records of the runs are under `runs/`.
+Each figure names the run that gave it. The run table and the records of the runs are under `runs/`; `runs/signoff.csv` holds the main figures of the last whole sign-off run.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock, func mode | 1,111 ps at SS with OCV | setup WNS -12.4 ps, TNS -303.7 ps after placement, ideal clocks | place_egress (9ccd7c9) |
-| Clock, after global route | 1,111 ps at SS with OCV | setup WNS -24.2 ps, TNS -872.8 ps on routed estimates | grt_layers (a447696) |
-| Hold, every corner | no violation | +12.8 ps at SS, +10.0 ps at FF after global route and hold repair | grt_layers (a447696) |
-| ACS loop skew | within the plan's 20 ps | 28.1 ps at SS, 19.7 ps at FF (estimate) | cts_macro_trees, own check clock_skew |
-| ACS loop | single cycle, no exception | single cycle, +71.1 ps after placement | place_egress |
-| Throughput | at least 0.85 new pulses per cycle | 0.8716 | bench `+test=workload` (9ccd7c9) |
-| Pulse records in | input 445 ps, ready out 500 ps | in the SDC; worst input path +1.0 ps after placement | place_egress |
-| Base calls out | output 610 ps, ready in 555 ps | in the SDC; worst output path +5.4 ps after placement | place_egress |
-| Outline | 1.6:1, 48% starting utilization | 269.028 x 169.020 um, 48% at floorplan | place_egress |
-| Cells | 96,000 planned (at most 144,000 synthesized) | 120,730 synthesized | place_egress |
-| Layers | M1-M7 signal, M8-M9 power | signals routed on M2-M7, none above M7; supply straps also on M5-M7 (open) | route_first (a447696) |
-| Static IR drop | 2.5% per rail | not measured | |
-| SLVT share | at most 25% of cells | 1.1% after placement repair, 1.49% after the clock tree | place_egress; cts_macro_trees |
-| Idle power | at most 15% of full load | 1.3% (0.529 of 39.401 mW), estimate on placement parasitics | cts_macro_trees, own check idle_power |
-| Bench, coverage, mutants | pass | 12 runs pass; coverage and mutants pass (30 of 30, 20 of 20) | `signoff --only bench,coverage,mutants` (9ccd7c9) |
+| Clock, func mode | 1,111 ps at SS with OCV | setup WNS -18.2 ps, TNS -749.5 ps, 158 of 10,746 endpoints, on extracted parasitics (open) | route_second, `signoff` slack |
+| Hold, every corner and mode | no violation | +9.3 ps at SS, +5.9 ps at TT, -9.4 ps at FF on one scan hop (open) | route_second, `signoff` slack |
+| Shift mode, 100 MHz | met | setup +7.58 ns at SS; hold as func | route_second, `signoff` slack |
+| ACS loop | single cycle, no exception | single cycle, +62.1 ps at SS | route_second |
+| ACS loop skew | within the plan's 20 ps | 32.3 ps at SS, 23.2 ps at FF (open) | route_second, own check clock_skew |
+| Port registers | within 5% of the period of the mean | 33.7 ps at SS, 21.9 ps at TT, 15.6 ps at FF | route_second, `signoff` clocks |
+| Clock-pin slew | 60 ps at TT | 74.0 ps on 8 of 4,825 pins (open) | route_second, `signoff` clocks |
+| Pulse records in | input 445 ps, ready out 500 ps | in the SDC; worst input path +17.7 ps | route_second |
+| Base calls out | output 610 ps, ready in 555 ps | in the SDC; worst output path +62.2 ps | route_second |
+| Throughput | at least 0.85 new pulses per cycle | 0.8716, on the RTL and on the final netlist | bench `+test=workload`; own check idle_power |
+| Outline | 1.6:1, 48% starting utilization | 269.028 x 169.020 um, 47.97% at floorplan, 51.0% routed | own check utilization |
+| Cells | 96,000 planned (at most 144,000 synthesized) | 120,730 synthesized (115,660 without buffers and ties), 123,818 routed | `signoff` size; route_second |
+| Layers | M1-M7 signal, M8-M9 power | signals on M2-M7, none above M7; supplies on the M1 and M2 rails and M8-M9 | route_second, `signoff` routing |
+| Static IR drop | 2.5% per rail | 0.65% VDD, 0.64% VSS at TT on the workload's power | route_second, `signoff` ir |
+| SLVT share | at most 25% of cells | 3.9% | route_second, own check vt_share |
+| Idle power | at most 15% of full load | 1.4% (0.560 of 39.921 mW of standard-cell power) | route_second, own check idle_power |
+| Power, workload | reported | 69.1 mW at TT, macros' Liberty and stated powers included | route_second, `signoff` power |
+| DRC, LVS | clean | no marker beyond the classes that stock blocks break, on 92 of 459 windows; LVS clean, SRAMs as black boxes | route_second, `signoff` drc, lvs |
+| Bench, coverage, mutants | pass | 12 runs pass on the RTL, and on the synthesized and final netlists; coverage and mutants pass | `signoff` bench, gatesim, coverage, mutants |
+| Equivalence | final netlist equals the synthesized one and the RTL | proved, with `scan_en` at 0 | `signoff` equiv, rtl |
+| Scan | 8 chains balanced within one flop | 8 chains of 603 or 604 flops, each shifted through | own check scan_shift on route_second |
 
 `METRIC_WIDTH` is 11, the narrower of the accepted widths, because it comes
 nearer the planned cell count. The candidate spread of 1,020 still fits the
@@ -65,12 +74,16 @@ Other targets:
 | `make unit` | Unit benches of the datapath modules |
 | `make place` | Synthesis, floorplan, power grid, scan and placement with repair |
 | `make cts`, `make route-global`, `make route`, `make final` | Clock tree, global and detailed routing, fill and GDS |
-| `make views` | Hand-off views: LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS (not yet run) |
+| `make eco` | Timing ECO on the routed database (not part of `make final`) |
+| `make views` | Hand-off views in `build/flow/views`: LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS |
 | `make own-checks` | The project's own checks of the targets that `signoff` does not measure |
 | `make signoff` | Everything to GDS and the views, then `signoff` and the own checks |
 
 Stages are rebuilt when the content of their inputs changes. `build/` is a
-link to a folder under `/var/cache`, made by hand and never committed.
+link to a folder under `/var/cache`, made by hand and never committed. The
+global-route stage stops the flow when setup at SS is more than 30 ps short;
+`make signoff` goes on past that, as does any target with
+`FLOW_ROUTE_ANYWAY=1`.
 
 ## Tools
 
