@@ -126,6 +126,12 @@ now removed::
 
     SIGNOFF FAIL basecaller (not signed off): 5 passed; failed: gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions, goals, record; open: slack
 
+A third run on the same database with the new pending list
+(``signoff run signoff/basecaller.toml -j 6 --out build/signoff/open_check``,
+26 minutes) compared its figures with ``runs/signoff.csv`` and gave::
+
+    SIGNOFF OPEN basecaller (not signed off): 26 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
 ========================== ==================================================
 Check                      Result
 ========================== ==================================================
