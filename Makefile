@@ -57,10 +57,17 @@ signoff-run:
 # Rebuild everything to GDS and the hand-off views, then judge it with the
 # sign-off command and the project's own checks of the final database. A
 # setup miss at global route goes on to detailed routing here, since sign-off
-# measures it.
+# measures it. SIGNOFF_FLAGS=--record writes the run's figures to
+# runs/signoff.csv, where a plain run compares them. The own checks run
+# beside the sign-off command, into build/own_checks.log, which is printed
+# after both have ended.
+SIGNOFF_FLAGS ?=
 signoff: export FLOW_ROUTE_ANYWAY = 1
 signoff: final views
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES); \
-	status=$$?; \
-	$(MAKE) --no-print-directory own-checks CHECKS_PLACED_DB=build/flow/final.odb CHECKS_TREE_DB=build/flow/final.odb CHECKS_SPEF=build/flow/6_final.spef || status=1; \
+	status=0; \
+	$(MAKE) --no-print-directory own-checks CHECKS_PLACED_DB=build/flow/final.odb CHECKS_TREE_DB=build/flow/final.odb \
+	  CHECKS_SPEF=build/flow/6_final.spef > build/own_checks.log 2>&1 & checks=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	wait $$checks || status=1; \
+	cat build/own_checks.log; \
 	exit $$status

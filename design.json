@@ -7,6 +7,7 @@
     "rtl/bc_sram_256x128.sv",
     "rtl/bc_branch_metric.sv",
     "rtl/bc_acs_unit.sv",
+    "rtl/bc_penalty_bank.sv",
     "rtl/bc_acs_array.sv",
     "rtl/bc_min_search.sv",
     "rtl/bc_ingress.sv",

@@ -12,7 +12,7 @@ TARGET_PCT = 48.0
 TARGET_TOLERANCE_PCT = 0.5
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.01
-LATER_STAGES = ["3_pdn", "3_scan", "4_1_global", "4_place", "5_cts", "5_route", "6_final", "final"]
+LATER_STAGES = ["3_pdn", "3_scan", "4_1_global", "4_place", "5_cts", "5_route", "5_eco", "6_final", "final"]
 
 
 # Read the outline and the areas of one database

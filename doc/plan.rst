@@ -147,7 +147,10 @@ stream order with the pulses around it (see Configuration). Penalty writes
 act at stage P, the first stage that reads a penalty (P1 and P2 there, P3 one
 stage later in A). P1 and P2 are held in the configuration unit. P3 is held
 in the ACS array behind the ACS gate, so that its flops are placed among the
-units that read it. The configuration unit decodes the penalty word in stage
+units that read it. It is held in four equal banks of 128 flops, each written
+alike: bank c serves the 16 units whose state modulo 16 lies in 4c to 4c+3,
+which share their predecessors. With one bank, run route_second had its worst
+setup path from P3 into the loop, through about 260 ps of fan-out buffers. The configuration unit decodes the penalty word in stage
 L, so that stage P selects the word from a register, and in stage P it drives
 the array's P3 write port and reads P3 back from the array. A P3 write opens
 the ACS gate for its cycle. When a write acts, the pulse just ahead of it is
@@ -202,7 +205,7 @@ one back has the current color, and ``m2`` likewise for ``L2`` and the pulse
 two back. The match bits are formed once a pulse, outside the loop. Because P3
 depends on ``d``, the four candidates of a state differ and each state makes
 its own decision. The ACS array holds P3 grouped by label, so the 16 units of
-one label read one 32-bit register.
+one label read one 32-bit register of a bank, four units to each bank.
 
 The requirements ask for a state made of the label and the last two called
 bases. A history of bases has no fixed fan-in (a state after an incorporation
@@ -414,9 +417,9 @@ the RTL of that time, 4,805 flops, with P3 still in the configuration unit.
      - Flops
    * - ``u_acs_gate``
      - ACS array: metric (704), partial-sum (512), decision (128) and P3
-       (128) registers
+       (4 x 128) registers
      - Pulse in P or A, P3 write
-     - 1,472
+     - 1,856
    * - ``u_branch_gate``
      - Branch metric: label sums and match bits. Both table macros
      - Pulse in L, table access

@@ -92,6 +92,50 @@ estimate_parasitics -placement
 report_clock_skew -scenes ss -digits 1
 report_clock_skew -scenes ff -digits 1
 
+# Pull each leaf buffer of the tree to the centroid of its registers where
+# their clock pins would break the specification's 60 ps clock slew at TT.
+# Obstruction-aware placement had left the branch unit's two leaf buffers
+# 40 to 80 um east of their emission registers, across a store SRAM; routed,
+# those pins had 74 ps at TT (run route_second), and the estimate here gave
+# the same 74 ps at SS, against 47 ps for every other register. The bound of
+# 50 ps at SS leaves room for the routed wires.
+set clock_slew_bound 50.0
+proc slow_leaf_drivers {bound} {
+  set drivers {}
+  foreach pin [all_registers -clock_pins] {
+    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    if {[get_property $pin slew_max] > $bound} {
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+        }
+      }
+    }
+  }
+  return [dict values $drivers]
+}
+set moved 0
+foreach driver [slow_leaf_drivers $clock_slew_bound] {
+  lassign [sink_centroid [[$driver findITerm Y] getNet] $driver] sinks x y
+  lassign [center $driver] old_x old_y
+  $driver setLocation [expr {round($x)}] [expr {round($y)}]
+  $driver setPlacementStatus PLACED
+  incr moved
+  puts [format "cts: leaf %s with %d registers moved from %.1f %.1f to %.1f %.1f um" [$driver getName] $sinks \
+    [ord::dbu_to_microns [expr {round($old_x)}]] [ord::dbu_to_microns [expr {round($old_y)}]] \
+    [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]]
+}
+if {$moved} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+set left [slow_leaf_drivers $clock_slew_bound]
+puts "cts: $moved leaf buffers moved, [llength $left] leaf nets still over $clock_slew_bound ps at SS"
+progress "leaf slew"
+
 # Put a delay buffer in front of one clock pin, beside it
 set delay_count 0
 proc delay_clock_pin {iterm master} {
@@ -157,8 +201,12 @@ foreach inst [get_cells -filter {ref_name =~ fakeram*} *] {
 }
 progress "SRAM clock delay"
 
-# Repair the slews and loads of the new clock pins, then setup at both corners
-repair_design
+# Repair the slews and loads of the new clock pins, then setup at both corners.
+# The slew margin of 15% is for the routed wires: the scan enables of five
+# clock gates, which the tree moves to their registers, and a few long nets
+# to the east ports came out up to 28 ps over the 320 ps limit at SS, after
+# the estimates here had them within it (run route_second).
+repair_design -slew_margin 15
 repair_timing -setup -skip_last_gasp
 progress "setup repair"
 

@@ -42,12 +42,16 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair setup, then hold with a small margin, on the extracted wires. Only
-# the cells that change are legalized, so that the routed ones stay put.
+# Repair slews and loads, setup, then hold with a small margin, on the
+# extracted wires. Only the cells that change are legalized, so that the
+# routed ones stay put.
 global_route -start_incremental
+repair_design
+progress "repair_design"
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin 4
-progress "repair"
+progress "setup repair"
+repair_timing -hold -hold_margin 5
+progress "hold repair"
 foreach inst [$block getInsts] {
   if {[info exists before([$inst getName])]} {
     $inst setPlacementStatus LOCKED
@@ -85,17 +89,51 @@ puts "eco: [dict size $touched] nets to route again"
 
 # Route the touched nets
 global_route -end_incremental
+proc count_violations {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set drc [open $report]
+  set violations [regexp -all -line {^violation type:} [read $drc]]
+  close $drc
+  return $violations
+}
 file delete $report_dir/eco_drc.rpt
+set violations 0
 if {[dict size $touched]} {
   detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
   progress "detailed_route"
+  set violations [count_violations $report_dir/eco_drc.rpt]
 }
 
-set violations 0
-if {[file exists $report_dir/eco_drc.rpt]} {
+# A trial of this stage left two M1 spacing markers beside a resized cell.
+# Take up the wires of the nets at the markers and route them once more.
+if {$violations > 0} {
   set drc [open $report_dir/eco_drc.rpt]
-  set violations [regexp -all -line {^violation type:} [read $drc]]
+  set marked {}
+  foreach name [regexp -all -inline {net:(\S+)} [read $drc]] {
+    if {[string match net:* $name]} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set marked $name $net
+    }
+  }
   close $drc
+  puts "eco: $violations violations after the first route, [dict size $marked] nets at them routed again"
+  global_route -start_incremental
+  dict for {name net} $marked {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  file rename -force $report_dir/eco_drc.rpt $report_dir/eco_drc_first.rpt
+  detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+  progress "second detailed_route"
+  set violations [count_violations $report_dir/eco_drc.rpt]
 }
 puts "eco: $violations violations left"
 check_antennas -report_file $report_dir/eco_antennas.rpt

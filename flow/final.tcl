@@ -1,7 +1,7 @@
 # Base caller fill and final database
 
 set build_dir build/flow
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_eco.odb
 source flow/setup.tcl
 source flow/settings.tcl
 

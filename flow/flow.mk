@@ -16,7 +16,7 @@ FLOW_STAGE = flow/stage.sh
 
 .PHONY: synth floorplan pdn scan place-global place place-check cts route-global route final
 .PHONY: flow-synth flow-floorplan flow-pdn flow-scan flow-place-global flow-place flow-place-report
-.PHONY: flow-cts flow-route-global flow-route flow-final flow-stage-report
+.PHONY: flow-cts flow-route-global flow-route flow-final flow-stage-report eco
 
 synth:
 	@$(FLOW_STAGE) synth $(FLOW_BUILD)/synth.v \
@@ -72,17 +72,8 @@ route: route-global
 	  $(FLOW_BUILD)/5_1_grt.odb flow/route_detail.tcl $(FLOW_COMMON) \
 	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) flow-route
 
-final: route
-	@$(FLOW_STAGE) final $(FLOW_BUILD)/final.gds \
-	  $(FLOW_BUILD)/5_route.odb flow/final.tcl $(FLOW_COMMON) \
-	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) flow-final
-	@$(FLOW_STAGE) final-report $(FLOW_BUILD)/reports/final_shift.rpt \
-	  $(FLOW_BUILD)/6_final.odb flow/report_stage.tcl $(FLOW_CLOCK) $(FLOW_COMMON) \
-	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) flow-stage-report REPORT_STAGE=final
-
-# Timing ECO on the routed database: extract it, repair on the extracted
-# parasitics, and route the touched nets again into 5_eco.odb
-.PHONY: eco
+# Timing ECO on the routed database: extract it, repair slews, setup and hold
+# on the extracted parasitics, and route the touched nets again into 5_eco.odb
 eco: route
 	@$(FLOW_STAGE) route-extract $(FLOW_BUILD)/5_route.spef \
 	  $(FLOW_BUILD)/5_route.odb flow/extract.tcl flow/setup.tcl flow/settings.tcl \
@@ -90,6 +81,14 @@ eco: route
 	@$(FLOW_STAGE) eco $(FLOW_BUILD)/5_eco.odb \
 	  $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.spef flow/eco.tcl $(FLOW_COMMON) \
 	  -- $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/5_eco.log flow/eco.tcl
+
+final: eco
+	@$(FLOW_STAGE) final $(FLOW_BUILD)/final.gds \
+	  $(FLOW_BUILD)/5_eco.odb flow/final.tcl $(FLOW_COMMON) \
+	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) flow-final
+	@$(FLOW_STAGE) final-report $(FLOW_BUILD)/reports/final_shift.rpt \
+	  $(FLOW_BUILD)/6_final.odb flow/report_stage.tcl $(FLOW_CLOCK) $(FLOW_COMMON) \
+	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) flow-stage-report REPORT_STAGE=final
 
 # Check a placed database, by default the one after repair
 FLOW_CHECK_DB = $(FLOW_BUILD)/4_place.odb

@@ -28,7 +28,7 @@ sta::redirect_file_begin $report
 # Path groups of the plan's budget table
 set acs_metric [get_cells -quiet {u_acs_array/*/metric*}]
 set acs_partial [get_cells -quiet {u_acs_array/*/partial_sum_reg*}]
-set penalties [get_cells -quiet {u_acs_array/label_penalty*}]
+set penalties [get_cells -quiet {u_acs_array/*/label_penalty*}]
 set srams [get_cells -quiet -filter {ref_name =~ fakeram*} *]
 set groups [list \
   acs_loop [list -from $acs_metric -to $acs_metric] \

@@ -77,7 +77,7 @@ estimate_parasitics -global_routing
 report_slack "routed"
 
 # Repair slews and loads on routed estimates, and route the moved cells again
-repair_design
+repair_design -slew_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -17,33 +17,38 @@ module bc_acs_array #(
   output logic [127:0]               decisions
 );
 
-  logic [127:0] label_penalty;
+  // P3 is held in four equal banks. Bank c serves the 16 units whose state
+  // modulo 16 lies in 4c to 4c+3. Those units share their predecessors, so
+  // that placement can put each bank beside the quarter of the units that it
+  // drives. With a single copy, the routed timing of run route_second showed
+  // the block's worst setup path fanning out from P3 through about 260 ps of
+  // buffers into the loop. Each bank is a module of its own, kept as such by
+  // synthesis, so that the equal registers are not merged.
+  localparam int P3_BANKS = 4;
+  logic [127:0] label_penalty [P3_BANKS];
 
-  // Group P3 by label, because the 16 units of a label read only its byte of each word
-  always_ff @(posedge clk) begin
-    if (!rst_q) begin
-      label_penalty <= '0;
-    end else begin
-      for (int word = 0; word < 4; word++) begin
-        if (p3_write && (p3_word == 2'(word))) begin
-          for (int label = 0; label < 4; label++) begin
-            label_penalty[32*label + 8*word +: 8] <= p3_data[8*label +: 8];
-          end
-        end
-      end
-    end
+  for (genvar bank = 0; bank < P3_BANKS; bank++) begin : g_p3
+    bc_penalty_bank u_bank (
+      .clk           (clk),
+      .rst_q         (rst_q),
+      .p3_write      (p3_write),
+      .p3_word       (p3_word),
+      .p3_data       (p3_data),
+      .label_penalty (label_penalty[bank])
+    );
   end
 
-  // Read P3 back in word order
+  // Read P3 back in word order from the first bank
   for (genvar d = 0; d < 4; d++) begin : g_word
     for (genvar label = 0; label < 4; label++) begin : g_byte
-      assign p3[8*(4*d + label) +: 8] = label_penalty[32*label + 8*d +: 8];
+      assign p3[8*(4*d + label) +: 8] = label_penalty[0][32*label + 8*d +: 8];
     end
   end
 
   for (genvar state = 0; state < 64; state++) begin : g_state
     localparam int LABEL = state / 16;
     localparam int FIRST_PREDECESSOR = 4 * (state % 16);
+    localparam int BANK = (state % 16) / 4;
 
     bc_acs_unit #(
       .METRIC_WIDTH(METRIC_WIDTH)
@@ -51,7 +56,7 @@ module bc_acs_array #(
       .clk                 (clk),
       .psum_load           (psum_load),
       .partial_sum         (partial_sum[8*state +: 8]),
-      .penalties           (label_penalty[32*LABEL +: 32]),
+      .penalties           (label_penalty[BANK][32*LABEL +: 32]),
       .step                (step),
       .load                (load),
       .load_metric         (load_metrics[METRIC_WIDTH*state +: METRIC_WIDTH]),

@@ -54,9 +54,9 @@ unit=tests/unit
 
 for simulator in verilator icarus; do
   run_bench acs_array_w12 $simulator acs_array_tb "METRIC_WIDTH=12" "" \
-    $unit/acs_array_tb.sv $rtl/bc_acs_array.sv $rtl/bc_acs_unit.sv
+    $unit/acs_array_tb.sv $rtl/bc_acs_array.sv $rtl/bc_acs_unit.sv $rtl/bc_penalty_bank.sv
   run_bench acs_array_w11 $simulator acs_array_tb "METRIC_WIDTH=11" "" \
-    $unit/acs_array_tb.sv $rtl/bc_acs_array.sv $rtl/bc_acs_unit.sv
+    $unit/acs_array_tb.sv $rtl/bc_acs_array.sv $rtl/bc_acs_unit.sv $rtl/bc_penalty_bank.sv
   run_bench branch_metric $simulator branch_metric_tb "" "" \
     $unit/branch_metric_tb.sv $rtl/bc_branch_metric.sv
   run_bench min_search_w12 $simulator min_search_tb "METRIC_WIDTH=12" "" \
