@@ -177,8 +177,12 @@ Status
 Every bench run named in the last column passes on the RTL (``signoff run
 --only bench``, and ``tb/run.sh``: 12 passed, 0 failed). The floorplan check
 and the trial synthesis report by unit pass at placement (run
-place_select_w11). On the routed database of run route_second, the bench
-runs pass on the synthesized and final netlists from random starts and from
-all ones, the four-state Icarus run passes, and the port paths meet setup
-and hold at SS, TT and FF. Hold at FF misses by 9.4 ps on one scan hop, which
-no row of the table covers.
+place_select_w11). On the routed database of run p3_banks, the bench runs
+pass on the synthesized and final netlists, the four-state Icarus run
+passes, and every path meets setup and hold at SS, TT and FF in both modes.
+The tightest are setup into the store gate's enable (+1.7 ps at SS) and hold
+at a scan input (+0.5 ps at FF), which no row of the table covers.
+
+The P3 banks of the ACS array (the plan, section Pipeline) came after this
+review. They hold four equal copies of the P3 registers, written alike, and
+change no function at the ports.

@@ -9,6 +9,10 @@ record stream, write the emission tables and the registers, and are answered
 on the call stream. Everything in this document can be seen at the ports. The
 internal pipeline, the memories and the floorplan are described in the plan.
 
+The RTL is frozen. The outline of the block is fixed at 270.648 x 170.100 um,
+and a later change to the RTL needs a reason from a report, a review finding
+or a failing test (the plan, section RTL freeze).
+
 Ports
 -----
 

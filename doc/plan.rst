@@ -16,8 +16,8 @@ repeat.
 
 Figures marked with a run name were measured in that run (see the run table).
 Run place_select_w11 is the synthesis and placement of the design before P3
-moved into the ACS array, so its figures for the configuration unit and the
-array will shift by the 128 P3 flops at the next synthesis.
+moved into the ACS array and into four banks. Figures of the frozen RTL come
+from run p3_banks.
 
 Units and pipeline
 ------------------
@@ -404,8 +404,8 @@ Clock gating
 Each region below has one ICGx1 cell near the root of the tree, with
 ``scan_en`` on its test enable. Every enable is ORed with the inverse of
 ``rst_q`` and with the inverse of control bit 0, so a 0 in that bit holds every
-gate open. The flop counts are taken from the RTL. Synthesis of run place_select_w11 gave the same counts for
-the RTL of that time, 4,805 flops, with P3 still in the configuration unit.
+gate open. The flop counts are taken from the RTL. Synthesis of run p3_banks
+gave the same counts, 5,209 flops in all.
 
 .. list-table::
    :header-rows: 1
@@ -529,15 +529,15 @@ clocked, and the ratio of idle to full-load standard-cell power is
 
 This gives 0.18 mW at idle against at least 5.5 mW at full load, and ``R``
 is at most 3.4%. The 15% target would be reached only with about 460 flops
-clocked at idle. The ratio is an estimate until both powers are measured on
-the final netlist with the workload's activity, at the typical corner of the
-power check. No run has measured either yet.
+clocked at idle. The own check idle_power measures both powers on the final
+netlist and its extracted parasitics, each with its own activity from the
+bench, at the typical corner of the power check (see Measured figures).
 
 Scan
 ~~~~
 
 The block has full scan over 8 chains balanced within one flop. In run
-place_select_w11 the 4,805 flops gave chains of 600 and 601. Synthesis maps
+p3_banks the 5,209 flops gave chains of 651 and 652. Synthesis maps
 plain DFFHQN flops, and the kit's SDF and ICG cells stay on its don't-use list
 there (the clock gate wrapper instantiates its ICG directly). After the power
 grid, each flop is replaced by its SDFH or SDFL twin with the same D, CLK and
@@ -571,8 +571,9 @@ Die size
 
 The die is a rectangle 1.6 wide to 1 high, sized for 48% utilization of the
 macros and the synthesized cells over the core. The floorplan script reads
-both areas from the netlist on every run, so the outline follows the netlist
-until it is fixed at RTL freeze. In run place_select_w11:
+both areas from the netlist and derives the outline from them. The RTL is
+frozen (see RTL freeze below), so the outline is fixed at the figures of run
+p3_banks:
 
 .. list-table::
    :header-rows: 1
@@ -584,19 +585,29 @@ until it is fixed at RTL freeze. In run place_select_w11:
      - 8,179 um² (three fakeram7_64x256 of 33.25 x 46.8 um, two
        fakeram_256x128 of 16.72 x 84 um, two fakeram7_256x32 of 8.36 x 42 um)
    * - Standard cells
-     - 13,314 um²
+     - 13,446 um², 122,568 cells as synthesized
    * - Core
-     - (8,179 + 13,314) / 0.48 = 44,777 um², 267.678 x 167.400 um (620 rows)
+     - (8,179 + 13,446) / 0.48 = 45,052 um², rounded up to 268.488 x
+       167.940 um (45,090 um², 622 rows)
    * - Die
-     - 269.838 x 169.560 um, with four rows (1.08 um) of margin on each side
+     - 270.648 x 170.100 um (46,037 um²), with four rows (1.08 um) of margin
+       on each side
    * - Utilization
-     - 48% at the floorplan, 50.4% after placement
+     - 47.96% at the floorplan
 
 The width is rounded up to the 0.054 um site and the height to the 0.27 um
 row. Placement removes the synthesis buffers, then adds taps, port buffers and
-repair buffers, which gives the 50.4%. The synthesized cell count is far above
-the requirements' estimate of about 48,000, because the ACS array alone takes
-85,698 cells.
+repair buffers. The synthesized cell count is far above the requirements'
+estimate of about 48,000, because the ACS array alone takes 88,510 cells.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the P3 banks of run p3_banks, the last change that the
+routed timing asked for. From here on, an RTL change needs a reason from a
+report, a review finding or a failing test, and is recorded with it. A change
+that moves the synthesized area must keep the outline above, which then
+becomes a fixed limit rather than a result of the netlist.
 
 Macros and regions
 ~~~~~~~~~~~~~~~~~~
@@ -1024,9 +1035,9 @@ write-data inputs of the metric banks.
 Measured figures
 ----------------
 
-Every figure that this plan estimated has now been measured on the routed
-database of run ``route_second``, with extracted parasitics and the
-workload's activity.
+Every figure that this plan estimated has been measured on the routed
+database of run ``p3_banks``, built by one ``make signoff`` from a clean
+checkout, with extracted parasitics and the workload's activity.
 
 .. list-table::
    :header-rows: 1
@@ -1037,26 +1048,26 @@ workload's activity.
      - Measured
    * - Cells
      - 96,000 planned
-     - 120,730 cells synthesized, 123,818 routed
+     - 122,568 cells synthesized, 124,935 routed
    * - Setup at SS
      - -23.0 ps placed, ideal clocks
-     - -18.2 ps on the P3 penalty path into the loop, the loop itself
-       +62.1 ps
+     - +1.7 ps on the store gate's enable, the loop +43.1 ps, P3 to the
+       candidates +24.7 ps
    * - Hold at FF
      - -11.3 ps before repair
-     - -9.4 ps on one scan hop
+     - +0.5 ps on a scan input
    * - Clock latency and loop skew at SS
      - 20 ps budget for the loop
-     - 377 to 483 ps at the sinks, 32.3 ps over the loop registers
+     - 373 to 468 ps at the sinks, 26.3 ps over the loop registers
    * - Idle to full-load ratio
      - at most 3.4%
-     - 1.4%
+     - 1.3%
    * - Static IR drop
      - about 3 mV per rail
-     - 4.6 mV (0.65%) on VDD, 4.5 mV (0.64%) on VSS at TT
+     - 5.4 mV (0.77%) on VDD, 4.5 mV (0.64%) on VSS at TT
    * - Scan shift
      - not written
      - all eight chains shift through
 
-The setup and hold misses, the loop skew and the clock-pin slew of the
-emission registers are still to be closed.
+The loop skew is still over its budget at SS. The loop meets setup with
+43.1 ps to spare, so the budget is kept and the miss stays open.
