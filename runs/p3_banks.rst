@@ -221,5 +221,31 @@ Not done and weak points
 - The placement stage's repair stopped early (see Stages). A second
   ``repair_timing`` call there is not in the flow yet.
 
+Trial after the run: smaller clusters
+-------------------------------------
+
+Run ``cts_small_clusters`` built the tree again on this run's placed
+database, in a scratch clone, with ``-sink_clustering_size 10
+-sink_clustering_max_diameter 30`` and no other change, to see whether
+smaller leaf clusters bring the loop skew within 20 ps. The own check
+clock_skew read both trees on placement estimates:
+
+=================================== =========== ===================
+Figure                              p3_banks    cts_small_clusters
+=================================== =========== ===================
+ACS metric skew, SS / FF (ps)       23.4 / 16.0 25.4 / 15.9
+register arrival spread at SS (ps)  81.7        73.4
+tree buffers                        808         676
+store gate enable after repair (ps) -30.0       -34.9
+stage report, setup SS / hold FF    -25.6/-18.1 -27.9/-18.5
+=================================== =========== ===================
+
+The loop skew got worse, so the setting was not kept. With the earlier
+trials of ``runs/cts_store_gate.rst`` (balanced levels, two trims of the
+loop's leaves), four changes to the tree have now missed the 20 ps budget
+at SS. The ACS subtree drives 1,856 registers spread over about 155 x
+104 um behind one gate, and at SS its leaves differ by 23 to 26 ps however
+they are clustered.
+
 The check lines of the second sign-off run, the final stage's summary and
 the own checks' results are in ``p3_banks_excerpts.txt``.
