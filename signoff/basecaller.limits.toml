@@ -56,3 +56,10 @@ min = 0.85
 [[goal]]
 figure = "macro_area_um2"
 min = 8179
+
+# Outline fixed at RTL freeze: 1.6:1 east-west at 48% starting utilization,
+# 270.648 x 170.100 um
+[[goal]]
+figure = "die_area_um2"
+min = 46030
+max = 46045
