@@ -110,6 +110,7 @@ module basecaller #(
 
   // Traceback and egress
   logic         read_enable;
+  logic         read_request;
   logic         read_bank;
   logic [7:0]   read_address;
   logic [127:0] read_data;
@@ -365,6 +366,7 @@ module basecaller #(
     .w_position   (w_position),
     .decisions    (decisions),
     .read_enable  (read_enable),
+    .read_request (read_request),
     .read_bank    (read_bank),
     .read_address (read_address),
     .read_data    (read_data),
@@ -390,6 +392,7 @@ module basecaller #(
     .w_position        (w_position),
     .w_color           (w_color),
     .read_enable       (read_enable),
+    .read_request      (read_request),
     .read_bank         (read_bank),
     .read_address      (read_address),
     .read_data         (read_data),

@@ -6,6 +6,7 @@ module bc_survivor_store (
   input  logic [7:0]   w_position,
   input  logic [127:0] decisions,
   input  logic         read_enable,
+  input  logic         read_request,
   input  logic         read_bank,
   input  logic [7:0]   read_address,
   output logic [127:0] read_data,
@@ -42,6 +43,6 @@ module bc_survivor_store (
 
   assign read_data = bank_data[read_bank_q];
 
-  assign clock_enable = w_pulse | read_enable;
+  assign clock_enable = w_pulse | read_request;
 
 endmodule

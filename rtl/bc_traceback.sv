@@ -17,6 +17,7 @@ module bc_traceback (
   input  logic [7:0]   w_position,
   input  logic [1:0]   w_color,
   output logic         read_enable,
+  output logic         read_request,
   output logic         read_bank,
   output logic [7:0]   read_address,
   input  logic [127:0] read_data,
@@ -158,6 +159,11 @@ module bc_traceback (
 
   // Read the next position, or the same one again after a stall
   assign read_enable = start || (active && !finish);
+
+  // Request the store clock from registers alone. The read enable decodes the
+  // start late in the cycle, too late for the store gate's enable, so the gate
+  // opens whenever a read may follow and the SRAM enables pick the cycles.
+  assign read_request = active || (|pending) || search_done;
   assign read_bank = trace_bank;
   assign read_address = start ? start_position : (accept ? position - 8'd1 : position);
 
