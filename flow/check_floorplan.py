@@ -7,9 +7,11 @@ import os
 import re
 import sys
 
-# The outline is sized at 48% of the synthesized area. Removing the synthesis
-# buffers before placement takes it a little lower, and taps, port buffers and
-# repair add up to 12 points.
+# Outline frozen at RTL freeze. Removing the synthesis buffers before placement
+# takes utilization a little under 48%, and taps, port buffers and repair add
+# up to 12 points.
+DIE_UM = (270.648, 170.100)
+CORE_UM = (1.080, 1.080, 269.568, 169.020)
 UTILIZATION_BAND = (45.0, 60.0)
 HALO_UM = 2.0
 CHANNEL_UM = 10.0
@@ -151,6 +153,17 @@ def macro_boxes(design, sizes):
                 width, height = height, width
             boxes[name] = (x, y, x + round(width * design.units), y + round(height * design.units))
     return boxes
+
+
+def check_outline(report, design, core):
+    units = design.units
+    die = (design.die[2] - design.die[0], design.die[3] - design.die[1])
+    die_ok = design.die[:2] == (0, 0) and die == tuple(round(size * units) for size in DIE_UM)
+    report.check("die outline", die_ok, "%.3f x %.3f um (frozen %.3f x %.3f um)" %
+                 (die[0] / units, die[1] / units, *DIE_UM))
+    core_ok = core == tuple(round(edge * units) for edge in CORE_UM)
+    report.check("core outline", core_ok, "(%.3f %.3f) to (%.3f %.3f) um (frozen (%.3f %.3f) to (%.3f %.3f) um)" %
+                 (*(edge / units for edge in core), *CORE_UM))
 
 
 def check_utilization(report, design, sizes, core):
@@ -363,6 +376,7 @@ def main():
     core = core_box(design, row_height)
     boxes = macro_boxes(design, sizes)
 
+    check_outline(report, design, core)
     check_utilization(report, design, sizes, core)
     check_keepouts(report, design, boxes, row_height)
     check_macros(report, design, boxes, core)

@@ -141,7 +141,7 @@ set delay_count 0
 proc delay_clock_pin {iterm master} {
   global block delay_count
   set buffer [odb::dbInst_create $block $master clock_delay_$delay_count]
-  set net [odb::dbNet_create $block clock_delay_$delay_count]
+  set net [odb::dbNet_create $block clock_delay_${delay_count}_net]
   incr delay_count
   $net setSigType CLOCK
   set upstream [$iterm getNet]
@@ -158,23 +158,8 @@ proc update_clock_arrivals {} {
   sta::worst_slack -max
 }
 
-# Delay the store gate's clock by 60 ps. The root tree clocks every gate at
-# about 113 ps at SS, wherever it stands, while this gate's enable is decoded
-# from the traceback position through the survivor store's request logic and
-# launched near 475 ps. That path missed setup by 494 ps before repair and by
-# 13.7 ps after it. The delay also moves the store banks nearer the registers.
 set delay_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set store_clock [[$block findInst u_store_gate/u_cell] findITerm CLK]
 update_clock_arrivals
-set before [clock_arrival u_store_gate/u_cell/CLK ss]
-set added 0
-while {[clock_arrival u_store_gate/u_cell/CLK ss] < $before + 60.0 && $added < 4} {
-  delay_clock_pin $store_clock $delay_buffer
-  update_clock_arrivals
-  incr added
-}
-puts [format "cts: u_store_gate/u_cell/CLK clock %.1f -> %.1f ps at SS, %d buffers" $before \
-  [clock_arrival u_store_gate/u_cell/CLK ss] $added]
 
 # Delay the SRAMs that their macro trees clock early. The store banks came out
 # up to 150 ps ahead of the registers, which cost setup on their address and
@@ -210,9 +195,10 @@ repair_design -slew_margin 15
 repair_timing -setup -skip_last_gasp
 progress "setup repair"
 
-# Repair hold at both corners with 10 ps of margin, for the change from
-# placement estimates to routed and extracted wires on short paths.
-repair_timing -hold -hold_margin 10
+# Repair hold at both corners with 15 ps of margin, for the change from
+# placement estimates to routed and extracted wires on short paths and for the
+# margin that the ECO stage keeps.
+repair_timing -hold -hold_margin 15
 progress "hold repair"
 
 # Connect the new buffers and legalize

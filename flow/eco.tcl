@@ -42,15 +42,17 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair slews and loads, setup, then hold with a small margin, on the
-# extracted wires. Only the cells that change are legalized, so that the
-# routed ones stay put.
+# Repair slews and loads, setup, then hold on the extracted wires. The hold
+# margin of 12 ps covers the 4 ps by which sign-off reads the scan inputs
+# worse than this session (run p3_banks), and the 4 to 6 ps that flat timing
+# at the chip top may take. Only the cells that change are legalized, so that
+# the routed ones stay put.
 global_route -start_incremental
 repair_design
 progress "repair_design"
 repair_timing -setup -skip_last_gasp
 progress "setup repair"
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 12
 progress "hold repair"
 foreach inst [$block getInsts] {
   if {[info exists before([$inst getName])]} {

@@ -5,20 +5,21 @@ read_db $build_dir/5_eco.odb
 source flow/setup.tcl
 source flow/settings.tcl
 
-# Rename each net that shares an instance's name, as the clock delay buffers
-# of the tree stage and their outputs do. Yosys and Verilator stop on such a
-# netlist.
+# Stop on a net that shares an instance's name, since Yosys and Verilator
+# reject such a netlist and OpenSTA reads its parasitics wrongly (STA-1652)
 set block [ord::get_db_block]
 set instance_names [dict create]
 foreach inst [$block getInsts] {
   dict set instance_names [$inst getName] 1
 }
+set shared {}
 foreach net [$block getNets] {
-  set name [$net getName]
-  if {[dict exists $instance_names $name]} {
-    $net rename ${name}_net
-    puts "final: net $name renamed ${name}_net"
+  if {[dict exists $instance_names [$net getName]]} {
+    lappend shared [$net getName]
   }
+}
+if {[llength $shared]} {
+  error "final: [llength $shared] nets share an instance's name: [lrange $shared 0 9]"
 }
 
 # Fill every empty site with plain fillers of all three flavors, since a gap

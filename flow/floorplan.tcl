@@ -47,18 +47,14 @@ foreach unit [lsort [array names unit_area]] {
   }
 }
 
-# Size the core at 48% utilization and 1.6:1, on the placement grid
-set utilization 0.48
-set aspect 1.6
-set core_area [expr {($macro_area + $cell_area) / $utilization}]
-set core_width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
-
-# Leave four rows of margin for the pins and the ring of straps
-set margin [expr {4 * $row_height}]
+# Set the outline frozen at RTL freeze
+set core_width 268.488
+set core_height 167.940
+set margin 1.080
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, %.2f%% utilization" $core_width $core_height \
+  $die_width $die_height [expr {100.0 * ($macro_area + $cell_area) / ($core_width * $core_height)}]]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]

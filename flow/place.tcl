@@ -18,8 +18,19 @@ buffer_ports
 repair_design
 progress "repair_design"
 
-# Repair setup at both corners, then the slews that it leaves
-repair_timing -setup -skip_last_gasp
+# Repair setup at both corners until a call gains less than 1 ps. One call
+# visits each failing endpoint once and gives up on those whose paths a later
+# endpoint's repair changed, so it stopped at -30 ps where a second call met.
+set previous [sta::worst_slack -max]
+for {set call 1} {$call <= 5} {incr call} {
+  repair_timing -setup -skip_last_gasp
+  set slack [sta::worst_slack -max]
+  puts [format "place: repair_timing call %d, WNS %.1f ps" $call $slack]
+  if {$slack >= 0.0 || $slack < $previous + 1.0} {
+    break
+  }
+  set previous $slack
+}
 repair_design
 progress "repair_timing"
 

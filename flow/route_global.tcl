@@ -86,7 +86,7 @@ progress "repair_design"
 # Repair setup, then hold with the margin of the tree stage
 estimate_parasitics -global_routing
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 15
 global_route -start_incremental
 global_connect
 detailed_placement

@@ -23,6 +23,15 @@ def move_pin(text):
     return text.replace(pins, pins.replace(entry.group(0), moved))
 
 
+# Make the die one row taller
+def grow_die(text):
+    pattern = re.compile(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)")
+    text, count = pattern.subn(lambda match: "DIEAREA ( %s %s ) ( %s %d )" % (
+        match.group(1), match.group(2), match.group(3), int(match.group(4)) + 270), text)
+    assert count == 1, "no DIEAREA"
+    return text
+
+
 # Move the last flop of chain 7 to chain 0, leaving them at least two apart
 def unbalance_chains(lines):
     entries = [line.split() for line in lines if line.strip() and not line.startswith("#")]
@@ -45,6 +54,8 @@ def main():
         output.write(rotate_macro(text))
     with open(os.path.join(arguments.out, "moved_pin.def"), "w") as output:
         output.write(move_pin(text))
+    with open(os.path.join(arguments.out, "taller_die.def"), "w") as output:
+        output.write(grow_die(text))
     with open(os.path.join(arguments.out, "unbalanced_chains.txt"), "w") as output:
         output.writelines(unbalance_chains(open(arguments.chains).readlines()))
     print("make_bad_inputs: wrote the bad inputs to " + arguments.out)

@@ -46,6 +46,12 @@ def test_pin_on_wrong_edge_fails(bad_inputs):
     assert "FAIL pin sides: call_valid on west, plan east" in result.stdout
 
 
+def test_taller_die_fails(bad_inputs):
+    result = run_check("--def", os.path.join(bad_inputs, "taller_die.def"))
+    assert result.returncode == 1
+    assert "FAIL die outline: 270.648 x 170.370 um" in result.stdout
+
+
 def test_unbalanced_chains_fail(bad_inputs):
     result = run_check("--chains", os.path.join(bad_inputs, "unbalanced_chains.txt"))
     assert result.returncode == 1
