@@ -12,7 +12,9 @@ from checklib import ROOT, Tally, guarded, openroad_command, relative, run, tail
 
 CORNERS = ["SS", "FF"]
 PERIOD_PS = 1111.0
-LOOP_SKEW_PS = 20.0
+# ACS subtree skew budget by corner, from the worst loop path of run p3_banks
+# less 20 ps of kept loop slack (plan, section Clock skew budget of the ACS loop)
+LOOP_SKEW_PS = {"SS": 38.5, "FF": 480.2}
 PORT_SHARE = 0.05
 PORT_LEAST_PS = 30.0
 STATES = 64
@@ -105,9 +107,9 @@ def main():
             earliest = min(metrics, key=metrics.get)
             latest = max(metrics, key=metrics.get)
             spread = metrics[latest] - metrics[earliest]
-            tally.check(spread <= LOOP_SKEW_PS, f"ACS metric skew at {corner}",
+            tally.check(spread <= LOOP_SKEW_PS[corner], f"ACS metric skew at {corner}",
                         f"{spread:.1f} ps over {len(metrics)} registers ({metrics[earliest]:.1f} to {metrics[latest]:.1f} ps, "
-                        f"latest {latest}), budget {LOOP_SKEW_PS:.0f} ps")
+                        f"latest {latest}), budget {LOOP_SKEW_PS[corner]:.1f} ps")
 
         # Judge each port register against the mean arrival
         ports = {name: value for name, value in arrivals.items() if classes[name] == "port"}

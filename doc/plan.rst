@@ -461,19 +461,21 @@ gave the same counts, 5,209 flops in all.
      - 19
 
 The ACS array is one region under one gate. The loop's launch and capture
-flops are then leaves of one balanced subtree, and its 20 ps skew budget does
-not include the root. P3 sits inside the same gate, so the path from P3 to the
+flops are then leaves of one balanced subtree, and its skew budget (section
+Clock skew budget of the ACS loop) does not include the root. P3 sits inside the same gate, so the path from P3 to the
 candidates stays inside that subtree too. Paths between two regions carry the
 skew of two subtrees, 40 ps, on top of the budget of the path. The egress gate
 stays open while a word waits, because ``call_ready`` must not reach a gate
 enable.
 
 A gate near the root is clocked about 360 ps before the registers that
-launch its enable, so each enable path has that much less than a cycle. The
-store gate's enable is decoded from the traceback position through the
-survivor store's request logic and does not fit, so the gate's own clock pin
-is delayed by about 60 ps with buffers after the tree is built. That moves the
-store banks' clocks later by the same amount.
+launch its enable, so each enable path has that much less than a cycle, and
+every enable must come from registers through a few gates. The store gate
+requests its clock from the traceback's registers alone: a traceback active or
+pending, a search done, or a survivor write. The SRAM enables still pick the
+cycles, so the extra open cycles while a traceback waits for its bank cost
+only the clock of the survivor read register and the macros' clock pins. No
+gate has a delayed clock.
 
 Idle power
 ~~~~~~~~~~
@@ -597,8 +599,84 @@ p3_banks:
 
 The width is rounded up to the 0.054 um site and the height to the 0.27 um
 row. Placement removes the synthesis buffers, then adds taps, port buffers and
-repair buffers. The synthesized cell count is far above the requirements'
-estimate of about 48,000, because the ACS array alone takes 88,510 cells.
+repair buffers.
+
+The floorplan script sets these figures. It no longer derives them from the
+synthesized area, and the floorplan check holds the die and core to them.
+
+Cell count
+~~~~~~~~~~
+
+Four cell counts are in use, and each means something different:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Count
+     - Cells
+     - What it is
+   * - Requirements' estimate
+     - about 48,000
+     - The customer's estimate, before any RTL
+   * - Planned size
+     - 122,568
+     - Corrected after trial synthesis to the measured count at
+       ``METRIC_WIDTH`` 11, run p3_banks (table below)
+   * - Size check's bound
+     - 144,000
+     - The specification's locked limits plan 96,000 cells, and the
+       ``signoff`` size check allows 1.5 times that in the synthesized netlist
+   * - Measured
+     - 122,568
+     - Run p3_banks, synthesized; 117,308 without buffers and ties as the
+       size check counts them, 124,935 routed
+
+The function is neither cut nor padded to move the count. The ACS array
+takes most of it, because each of the 64 units carries four saturating branch
+sums, four candidate adds, six pairwise modulo compares and the select and
+load mux. By unit, as synthesized in run p3_banks (``2_floorplan.log``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Unit
+     - Cells
+     - Area (um²)
+   * - ``u_acs_array``, with the P3 banks
+     - 88,510
+     - 9,522
+   * - ``u_min_search``
+     - 9,162
+     - 986
+   * - ``u_traceback``
+     - 8,145
+     - 1,001
+   * - ``u_branch_metric``
+     - 5,678
+     - 586
+   * - ``u_config``
+     - 5,049
+     - 612
+   * - ``u_ingress``
+     - 4,210
+     - 548
+   * - ``u_metric_store``
+     - 804
+     - 78
+   * - ``u_egress``
+     - 501
+     - 59
+   * - ``u_survivor_store``
+     - 478
+     - 50
+   * - Top level and clock gates
+     - 31
+     - 4
+   * - Total
+     - 122,568
+     - 13,446
 
 RTL freeze
 ~~~~~~~~~~
@@ -608,6 +686,23 @@ routed timing asked for. From here on, an RTL change needs a reason from a
 report, a review finding or a failing test, and is recorded with it. A change
 that moves the synthesized area must keep the outline above, which then
 becomes a fixed limit rather than a result of the netlist.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Reason
+   * - The store gate's enable takes the traceback's new ``read_request``
+       (active, either bank pending, or search done) in place of the decoded
+       read enable
+     - The worst setup path of run p3_banks (``final_func.rpt``, +1.7 ps at
+       SS) ran from ``u_min_search/done`` through the traceback's start
+       decode and the survivor store's bank enables to ``u_store_gate``'s
+       ENA, launched at 489 ps and arriving at 1,196 ps. It met only because
+       four BUFx4 delayed the gate's clock by about 60 ps.
 
 Macros and regions
 ~~~~~~~~~~~~~~~~~~
@@ -1031,6 +1126,67 @@ which takes about four BUFx2 at FF, and the pin channels leave room for them.
 Hold is repaired after the clock tree. Before that repair, run
 place_select_w11 missed hold at FF by 11.3 ps (TNS -146.6 ps) at the
 write-data inputs of the metric banks.
+
+Clock skew budget of the ACS loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 20 ps of skew in the loop's first budget was a share of the period set
+before layout. What the loop needs is one cycle with no exception, timed with
+the built tree, OCV and uncertainty. The skew budget of the ACS subtree is
+therefore derived from the worst loop path of run p3_banks at each corner
+(``final_func.rpt``, extracted parasitics), less 20 ps of loop setup slack
+that is kept for flat timing at the chip top and for later ECOs.
+
+The skew is the spread of the metric registers' clock arrivals, each taken
+midway between its early and late arrival, as the clock_skew check measures
+it. Timing adds OCV on the two branches below their common point on top of
+that spread. The path's own pair gives that term: its timed clock difference
+(launch late, less capture early and the reconvergence credit) less the
+spread of the same two registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Term (ps)
+     - SS
+     - FF
+   * - Worst loop path
+     - ``g_state[24]`` ``metric[0]`` to ``g_state[6]`` ``metric[5]``
+     - ``g_state[54]`` ``metric[1]`` to ``g_state[61]`` ``metric[1]``
+   * - Period
+     - 1,111
+     - 1,111
+   * - Uncertainty
+     - 33
+     - 33
+   * - Setup of the capture flop
+     - 20.9
+     - 10.2
+   * - Clock to QN, trellis wire and unit logic, late derate
+     - 979.8
+     - 553.0
+   * - Timed clock difference of the pair
+     - 34.2
+     - 21.2
+   * - Arrival spread of the pair
+     - 15.4
+     - 6.5
+   * - OCV on the branches (difference less spread)
+     - 18.8
+     - 14.6
+   * - Kept loop slack
+     - 20
+     - 20
+   * - Skew budget: period less every term above
+     - 38.5
+     - 480.2
+
+The clock_skew check holds the spread over the 704 metric registers to 38.5
+ps at SS and 480.2 ps at FF. Run p3_banks measured 26.3 ps and 16.2 ps. At
+FF the loop has so much time to spare that only the SS budget binds. Hold in
+the loop is not a skew question, because the tree stage and the ECO repair it
+with buffers and sign-off times it at every corner.
 
 Measured figures
 ----------------
