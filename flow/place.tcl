@@ -19,8 +19,8 @@ repair_design
 progress "repair_design"
 
 # Repair setup at both corners until a call gains less than 1 ps. One call
-# visits each failing endpoint once and gives up on those whose paths a later
-# endpoint's repair changed, so it stopped at -30 ps where a second call met.
+# ended at -30.0 ps with 494 endpoints failing (RSZ-0062) after a single pass
+# over them, where a second call on the same database met (run p3_banks).
 set previous [sta::worst_slack -max]
 for {set call 1} {$call <= 5} {incr call} {
   repair_timing -setup -skip_last_gasp
