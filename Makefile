@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/basecaller.toml
 NUM_CORES ?= 8
 
-.PHONY: check model-test cases cases-check bench unit smoke lint signoff-ci early signoff signoff-run
+.PHONY: check model-test cases cases-check bench unit smoke lint signoff-ci early power picture signoff signoff-run
 
 include flow/flow.mk
 include checks/checks.mk
@@ -54,20 +54,38 @@ early: place-global
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
 
+# Write the idle and full-load power reports of the final database at TT and SS,
+# with the activity of each window of the workload, into POWER_DIR
+POWER_DB ?= build/flow/final.odb
+POWER_SPEF ?= build/flow/6_final.spef
+POWER_DIR ?= build/flow/power
+power:
+	$(PYTHON) checks/power.py $(POWER_DB) --spef $(POWER_SPEF) --out $(POWER_DIR)
+
+# Draw the README picture from the final database. Name the run and its
+# commit in the title, for example PICTURE_TITLE="run closure, commit 27aa32d".
+PICTURE_DB ?= build/flow/final.odb
+PICTURE_TITLE ?= basecaller
+picture:
+	$(PYTHON) flow/picture.py $(PICTURE_DB) runs/final.png --title "$(PICTURE_TITLE)"
+
 # Rebuild everything to GDS and the hand-off views, then judge it with the
 # sign-off command and the project's own checks of the final database. A
 # setup miss at global route goes on to detailed routing here, since sign-off
 # measures it. SIGNOFF_FLAGS=--record writes the run's figures to
-# runs/signoff.csv, where a plain run compares them. The own checks run
-# beside the sign-off command, into build/own_checks.log, which is printed
-# after both have ended.
+# runs/signoff.csv, where a plain run compares them. The power reports and
+# then the own checks run beside the sign-off command, into build/power.log
+# and build/own_checks.log, which are printed after all have ended. The idle
+# power check takes the reports that make power wrote.
 SIGNOFF_FLAGS ?=
 signoff: export FLOW_ROUTE_ANYWAY = 1
 signoff: final views
 	status=0; \
-	$(MAKE) --no-print-directory own-checks CHECKS_PLACED_DB=build/flow/final.odb CHECKS_TREE_DB=build/flow/final.odb \
-	  CHECKS_SPEF=build/flow/6_final.spef > build/own_checks.log 2>&1 & checks=$$!; \
+	( $(MAKE) --no-print-directory power > build/power.log 2>&1; power=$$?; \
+	  $(MAKE) --no-print-directory own-checks CHECKS_PLACED_DB=build/flow/final.odb CHECKS_TREE_DB=build/flow/final.odb \
+	    CHECKS_SPEF=build/flow/6_final.spef CHECKS_POWER_DIR=$(POWER_DIR) > build/own_checks.log 2>&1 || exit 1; \
+	  exit $$power ) & checks=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$checks || status=1; \
-	cat build/own_checks.log; \
+	cat build/power.log build/own_checks.log; \
 	exit $$status

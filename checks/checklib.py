@@ -8,7 +8,7 @@ import time
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 BUILD = os.path.join(ROOT, "build", "checks")
-THREADS = 4
+THREADS = int(os.environ.get("CHECKS_THREADS", "4"))
 TALLIES = []
 
 
@@ -20,8 +20,9 @@ class Tally:
         self.start = time.time()
         TALLIES.append(self)
 
+    # Print each line in one write, since the power sessions report from threads
     def say(self, text):
-        print(f"{self.name}: {text}", flush=True)
+        print(f"{self.name}: {text}\n", end="", flush=True)
 
     def check(self, ok, item, text):
         if ok:
@@ -71,8 +72,10 @@ def build_dir(*parts):
     return path
 
 
+# Name a path from the root, or in full when it lies outside
 def relative(path):
-    return os.path.relpath(path, ROOT)
+    name = os.path.relpath(path, ROOT)
+    return os.path.abspath(path) if name.startswith("..") else name
 
 
 # Run a tool into a log and return its exit status, or None when it cannot start
@@ -104,6 +107,6 @@ def tail(path, count=15):
         return []
 
 
-def openroad_command(script):
-    return ["openroad", "-no_init", "-threads", str(THREADS), "-exit", script]
+def openroad_command(script, threads=THREADS):
+    return ["openroad", "-no_init", "-threads", str(threads), "-exit", script]
 

@@ -40,9 +40,12 @@ check-clock-skew:
 check-scan-shift:
 	$(CHECKS_PYTHON) checks/scan_shift.py $(CHECKS_SCAN_DB) --chains $(CHECKS_CHAINS)
 
-# Idle and full-load power from the workload, about 12 minutes with the netlist build
+# Idle and full-load power from the workload, about 15 minutes with the netlist build. It
+# takes the reports of make power from CHECKS_POWER_DIR where they were made from the
+# same database, parasitics and bench.
+CHECKS_POWER_DIR ?= build/checks/idle_power
 check-idle-power:
-	$(CHECKS_PYTHON) checks/idle_power.py $(CHECKS_POWER_DB) $(CHECKS_SPEF_ARGUMENT)
+	$(CHECKS_PYTHON) checks/idle_power.py $(CHECKS_POWER_DB) $(CHECKS_SPEF_ARGUMENT) --build $(CHECKS_POWER_DIR)
 
 # Run every check, going on past a failure
 own-checks:

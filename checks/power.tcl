@@ -1,9 +1,9 @@
-# Standard-cell power from one activity file
+# Power of one activity file at one corner
 
 source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
 suppress_message STA 1111
 source checks/corner_libs.tcl
-read_corner_libs TT
+read_corner_libs $::env(CHECK_CORNER)
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 
@@ -32,9 +32,40 @@ if {$::env(CHECK_SPEF) ne ""} {
   puts "power_parasitics placement"
 }
 
-# Annotate the activity and report
+# Annotate the activity and report the groups
 read_vcd -scope $::env(CHECK_SCOPE) $::env(CHECK_VCD)
 report_activity_annotation
 report_power -digits 4 > $::env(CHECK_REPORT)
 report_power -format json -digits 6 > $::env(CHECK_REPORT).json
+
+# Sum the cells by the top-level instance that their flat names begin with
+set scene [sta::cmd_scene]
+set units [dict create]
+set iterator [sta::leaf_instance_iterator]
+while {[$iterator has_next]} {
+  set inst [$iterator next]
+  if {[$inst liberty_cell] eq "NULL"} {
+    continue
+  }
+  set name [get_full_name $inst]
+  set unit [expr {[string first / $name] > 0 ? [lindex [split $name /] 0] : "top"}]
+  set master [[sta::sta_to_db_inst $inst] getMaster]
+  set key [list $unit [expr {[$master isBlock] ? [$master getName] : "-"}]]
+  if {![dict exists $units $key]} {
+    dict set units $key {0 0.0 0.0 0.0 0.0}
+  }
+  lassign [dict get $units $key] count internal switching leakage total
+  lassign [sta::instance_power $inst $scene] cell_internal cell_switching cell_leakage cell_total
+  dict set units $key [list [expr {$count + 1}] [expr {$internal + $cell_internal}] \
+    [expr {$switching + $cell_switching}] [expr {$leakage + $cell_leakage}] [expr {$total + $cell_total}]]
+}
+$iterator finish
+
+# Write one row for the standard cells of each unit and one for each SRAM master in it
+set handle [open $::env(CHECK_REPORT).units.tsv w]
+puts $handle "unit\tmaster\tcells\tinternal_w\tswitching_w\tleakage_w\ttotal_w"
+dict for {key figures} $units {
+  puts $handle [join [concat $key $figures] "\t"]
+}
+close $handle
 puts "power_written $::env(CHECK_REPORT)"

@@ -173,11 +173,23 @@ flow-stage-report:
 	done; \
 	exit $$status
 
-# Write the hand-off views, each corner in a session of its own
+# Write the hand-off views, each corner and each mode in a session of its own,
+# then read them back as an integrator would. VIEWS_SOURCE holds the final
+# database and GDS; the views, their logs and the check's work go under
+# VIEWS_BUILD.
+VIEWS_SOURCE = $(FLOW_BUILD)
+VIEWS_BUILD = $(FLOW_BUILD)
+VIEWS_DIR = $(VIEWS_BUILD)/views
+VIEWS_OPENROAD = openroad -no_init -threads 2 -exit
+VIEWS_ENV = VIEW_SOURCE=$(VIEWS_SOURCE) VIEW_DIR=$(VIEWS_DIR)
 .PHONY: views
 views:
-	@test -f $(FLOW_BUILD)/final.odb -a -f $(FLOW_BUILD)/final.gds || { echo "views: no final database or GDS; run the routing stages first"; exit 1; }
-	mkdir -p $(FLOW_BUILD)/logs
+	@test -f $(VIEWS_SOURCE)/final.odb -a -f $(VIEWS_SOURCE)/final.gds || { echo "views: no final database or GDS in $(VIEWS_SOURCE); run the routing stages first"; exit 1; }
+	mkdir -p $(VIEWS_BUILD)/logs
 	for corner in SS TT FF; do \
-	  VIEW_CORNER=$$corner $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/7_views_$$corner.log flow/views.tcl || exit 1; \
+	  $(VIEWS_ENV) VIEW_CORNER=$$corner $(VIEWS_OPENROAD) -log $(VIEWS_BUILD)/logs/7_views_$$corner.log flow/views.tcl || exit 1; \
 	done
+	for mode in func shift; do \
+	  $(VIEWS_ENV) VIEW_MODE=$$mode $(VIEWS_OPENROAD) -log $(VIEWS_BUILD)/logs/7_views_$$mode.log flow/views.tcl || exit 1; \
+	done
+	python3 checks/views_check.py $(VIEWS_DIR) --build $(VIEWS_BUILD)/views_check

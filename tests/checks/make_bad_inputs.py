@@ -60,6 +60,40 @@ def database(arguments, script):
         sys.exit(f"make_bad_inputs: {script} failed with status {status}, see {log}")
 
 
+# Link the views into a new folder, with one port left out of the LEF and the SS Liberty
+def views_without_port(arguments):
+    port = "call_ready"
+    os.makedirs(arguments.output, exist_ok=True)
+    for name in os.listdir(arguments.source):
+        source = os.path.abspath(os.path.join(arguments.source, name))
+        target = os.path.join(arguments.output, name)
+        if os.path.lexists(target):
+            os.remove(target)
+        if not os.path.isfile(source):
+            continue
+        text = None
+        if name == "basecaller.lef":
+            text, count = re.subn(rf"^  PIN {re.escape(port)}\n.*?^  END {re.escape(port)}\n", "",
+                                  open(source).read(), flags=re.M | re.S)
+        elif name == "basecaller_SS.lib":
+            lines = open(source).read().split("\n")
+            start = lines.index(f'    pin("{port}") {{')
+            depth = 0
+            for end in range(start, len(lines)):
+                depth += lines[end].count("{") - lines[end].count("}")
+                if depth == 0:
+                    break
+            text, count = "\n".join(lines[:start] + lines[end + 1:]), 1
+        if text is None:
+            os.symlink(source, target)
+            continue
+        assert count == 1, f"{count} pins {port} removed from {name}"
+        with open(target, "w") as handle:
+            handle.write(text)
+        print(f"make_bad_inputs: {target} has no pin {port}")
+    print(f"make_bad_inputs: {arguments.output} links the other views of {arguments.source}")
+
+
 # Give the idle window the activity of the load window
 def idle_as_load(arguments):
     shutil.copy(arguments.source, arguments.output)
@@ -68,7 +102,7 @@ def idle_as_load(arguments):
 
 def main():
     parser = argparse.ArgumentParser(description="Make the bad inputs of the project's own checks")
-    parser.add_argument("kind", choices=["broken-chain", "no-reset", "slvt", "narrow-core", "late-clock", "idle-as-load"])
+    parser.add_argument("kind", choices=["broken-chain", "no-reset", "slvt", "narrow-core", "late-clock", "idle-as-load", "views-no-port"])
     parser.add_argument("source")
     parser.add_argument("output")
     parser.add_argument("--chains", default="build/flow/scan_chains.txt")
@@ -86,6 +120,8 @@ def main():
         database(arguments, "narrow_core.tcl")
     elif arguments.kind == "late-clock":
         database(arguments, "delay_clock.tcl")
+    elif arguments.kind == "views-no-port":
+        views_without_port(arguments)
     else:
         idle_as_load(arguments)
 

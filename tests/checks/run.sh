@@ -7,7 +7,10 @@ placed_db=${CHECKS_PLACED_DB:-build/flow/4_place.odb}
 floorplan_db=${CHECKS_FLOORPLAN_DB:-build/flow/2_floorplan.odb}
 tree_db=${CHECKS_TREE_DB:-build/flow/5_cts.odb}
 chains=${CHECKS_CHAINS:-build/flow/scan_chains.txt}
-power_work=build/checks/idle_power
+views=${CHECKS_VIEWS:-build/flow/views}
+power_db=${POWER_DB:-build/flow/final.odb}
+power_spef=${POWER_SPEF:-build/flow/6_final.spef}
+power_dir=${POWER_DIR:-build/flow/power}
 bad=build/checks/tests
 mkdir -p "$bad"
 
@@ -70,7 +73,7 @@ fi
 # Clock: one metric register behind six extra buffers
 if make_input "late metric register" python3 tests/checks/make_bad_inputs.py late-clock "$tree_db" "$bad/late_clock.odb"; then
   expect_failure clock_skew_late_register \
-    "^clock_skew: FAIL ACS metric skew at FF: .*latest u_acs_array/g_state\[5\]\.u_unit/metric\[0\]" \
+    "^clock_skew: FAIL ACS metric skew at SS: .*latest u_acs_array/g_state\[5\]\.u_unit/metric\[0\]" \
     python3 checks/clock_skew.py "$bad/late_clock.odb" --build "$bad/clock_skew"
 fi
 
@@ -87,16 +90,24 @@ if [ $netlist_made -eq 1 ] && make_input "broken chain" python3 tests/checks/mak
 fi
 
 # Power: the idle window given the load window's activity. The load activity
-# comes from the idle power check, which is run first when it is missing.
-if [ ! -f "$power_work/load.vcd" ]; then
-  echo "tests: $power_work/load.vcd is missing, running the idle power check for it"
-  python3 checks/idle_power.py "$placed_db" --build "$power_work" > "$bad/idle_power_good.log" 2>&1
+# comes from the power reports, which are made first when it is missing.
+if [ ! -f "$power_dir/load.vcd" ]; then
+  echo "tests: $power_dir/load.vcd is missing, making the power reports for it"
+  python3 checks/power.py "$power_db" --spef "$power_spef" --out "$power_dir" > "$bad/power_good.log" 2>&1
 fi
 if make_input "idle activity equal to load" python3 tests/checks/make_bad_inputs.py idle-as-load \
-    "$power_work/load.vcd" "$bad/idle_as_load.vcd"; then
-  expect_failure idle_power_idle_as_load "^idle_power: FAIL idle ratio:" \
-    python3 checks/idle_power.py "$placed_db" --load-vcd "$power_work/load.vcd" --idle-vcd "$bad/idle_as_load.vcd" \
-    --build "$bad/idle_power"
+    "$power_dir/load.vcd" "$bad/idle_as_load.vcd"; then
+  expect_failure idle_power_idle_as_load "^idle_power: FAIL idle ratio at TT:" \
+    python3 checks/idle_power.py "$power_db" --spef "$power_spef" --load-vcd "$power_dir/load.vcd" \
+    --idle-vcd "$bad/idle_as_load.vcd" --build "$bad/idle_power"
+fi
+
+# Views: call_ready left out of the LEF and the SS Liberty. It needs the
+# views of a whole run, which CI does not build.
+if make_input "views without a port" python3 tests/checks/make_bad_inputs.py views-no-port \
+    "$views" "$bad/views_no_port"; then
+  expect_failure views_check_no_port "^views_check: FAIL LEF pins: .*missing call_ready" \
+    python3 checks/views_check.py "$bad/views_no_port" --build "$bad/views_check"
 fi
 
 echo "tests: finished in $(( $(date +%s) - start )) s"
