@@ -82,9 +82,11 @@ Other targets:
 | `make cts`, `make route-global`, `make route` | Clock tree, global and detailed routing |
 | `make eco` | Timing ECO on the routed database: extraction, repair of slews, setup and hold, and a route of the touched nets |
 | `make final` | The ECO, then fill, the final database, netlist, SPEF and GDS |
-| `make views` | Hand-off views in `build/flow/views`: LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS |
+| `make views` | Hand-off views in `build/flow/views`: GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, the final netlist, and the SDC of `func` and `shift`; then the views check reads them back |
+| `make power` | Idle and full-load power reports at TT and SS, by group and by unit, with the activity of each window, in `build/flow/power` |
+| `make picture` | The layout picture `runs/final.png` from the final database (`PICTURE_TITLE` names the run) |
 | `make own-checks` | The project's own checks of the targets that `signoff` does not measure |
-| `make signoff` | Everything to GDS and the views, then `signoff` and the own checks |
+| `make signoff` | Everything to GDS and the views, then `signoff`, the power reports and the own checks |
 
 Stages are rebuilt when the content of their inputs changes. `make signoff
 SIGNOFF_FLAGS=--record` also writes the run's figures to `runs/signoff.csv`. `build/` is a
@@ -106,8 +108,8 @@ which `.ci/run` installs.
 The documents are in `doc/`: the interface specification (ports, records,
 address map, decoder, bursts, ordering, reset, throughput), the plan (pipeline,
 clocking, floorplan, power grid and budgets), the design review of the plan
-with what covers each finding, and the verification plan (reference model,
-cases and bench).
+with what covers each finding, the verification plan (reference model, cases
+and bench), and the integration notes for placing the block at the chip top.
 
 ## Open items
 
