@@ -9,14 +9,20 @@ functional mode and 10 ns in scan shift, with the detector on the same clock,
 so records cross without a synchronizer. What the block does at its ports is
 given in the interface specification.
 
-Every figure here comes from run p3_banks (commit b185797), the last run from
-a clean checkout to GDS and the hand-off views, and from its final database
-with extracted parasitics. The timing figures use the sign-off constraints
-with 5% OCV, a BUFx4 driving every input and the sign-off loads on the
-outputs. The sign-off command passed on the database of that run. The block
-is not signed off yet, because the clock skew over the ACS metric registers is
-26.3 ps at SS against the plan's 20 ps budget. That skew stays inside the
-block and does not change anything described here.
+Every figure here comes from run closure (commit 27aa32d), one
+``make signoff`` from a clean checkout with an empty build folder, from its
+final database with extracted parasitics, and from the hand-off views written
+from that database (see Views). The timing figures use the
+sign-off constraints with 5% OCV, a BUFx4 driving every input and the sign-off
+loads on the outputs. The sign-off command ended that run with this verdict::
+
+    SIGNOFF PASS basecaller: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The own checks of the run ended with ``6 passed, 0 failed``. One of them holds
+the clock skew over the ACS metric registers to the budget that the plan
+derives (section Clock skew budget of the ACS loop), 38.5 ps at SS and
+480.2 ps at FF, and run closure measured 25.0 ps and 15.0 ps. That skew stays
+inside the block and does not change anything described here.
 
 Outline and ports
 -----------------
@@ -29,7 +35,7 @@ east) and 0.024 x 0.084 um on M5 (north and south), every one on a grid of
 bits of a bus are not in index order. The LEF view and the final database
 place every pin at the same point.
 
-.. list-table:: Ports by edge, run p3_banks
+.. list-table:: Ports by edge, run closure
    :header-rows: 1
    :widths: 9 38 7 8 24 14
 
@@ -44,8 +50,8 @@ place every pin at the same point.
        ``rst_n``
      - M4
      - 68
-     - y 78.060 to 91.404
-     - 0.096, 72 slots left empty
+     - y 77.004 to 90.828
+     - 0.096, 77 slots left empty
    * - East
      - ``call_valid``, ``call_ready``, ``call_data[31:0]``
      - M4
@@ -53,25 +59,24 @@ place every pin at the same point.
      - y 87.180 to 90.348
      - 0.096, no gap
    * - North
-     - ``scan_in[0]`` at x 12.012, ``scan_in[1]`` at 21.324, then
-       ``scan_en``, ``scan_in[2]``, ``[7]``, ``[4]``, ``[5]``, ``[3]``,
-       ``[6]``
+     - ``scan_in[0]`` at x 21.516, then ``scan_en``, ``scan_in[1]``,
+       ``[2]``, ``[5]``, ``[6]``, ``[4]``, ``[3]``, ``[7]``
      - M5
      - 9
-     - x 12.012 to 59.724, the last seven from x 59.148
+     - x 21.516 to 59.916, the last eight from x 59.244
      - 0.096
    * - South
      - ``scan_out[0]`` at x 30.732, then ``scan_out[1]``, ``[7]``, ``[6]``,
        ``[5]``, ``[4]``, ``[3]``, ``[2]``
      - M5
      - 8
-     - x 30.732 to 59.724, the last seven from x 59.148
+     - x 30.732 to 59.916, the last seven from x 59.340
      - 0.096
 
 The west and east pins are listed below from south to north, by the y of the
 pin's centre. Each pin reaches 0.084 um into the block from its edge.
 
-.. list-table:: West pins, run p3_banks
+.. list-table:: West pins, run closure
    :header-rows: 1
    :widths: 10 15 10 15 10 15 10 15
 
@@ -83,144 +88,144 @@ pin's centre. Each pin reaches 0.084 um into the block from its edge.
      - Pin
      - y (um)
      - Pin
-   * - 78.060
-     - ``rec_data[29]``
-     - 81.900
-     - ``rec_data[24]``
-     - 85.452
+   * - 77.004
+     - ``rec_data[3]``
+     - 82.380
+     - ``rec_data[21]``
+     - 85.164
+     - ``rst_n``
+     - 87.084
+     - ``rec_data[44]``
+   * - 77.580
+     - ``rec_data[5]``
+     - 82.668
+     - ``rec_data[10]``
+     - 85.260
+     - ``rec_data[49]``
+     - 87.660
+     - ``rec_data[38]``
+   * - 77.676
+     - ``rec_data[27]``
+     - 82.764
+     - ``rec_data[22]``
+     - 85.356
      - ``rec_data[25]``
      - 87.756
-     - ``rec_data[48]``
-   * - 78.156
-     - ``rec_data[27]``
-     - 82.476
-     - ``rec_data[13]``
-     - 85.740
-     - ``rst_n``
-     - 88.620
-     - ``rec_data[36]``
-   * - 78.252
-     - ``rec_data[3]``
-     - 82.572
-     - ``rec_data[10]``
-     - 85.836
-     - ``rec_data[28]``
-     - 88.716
-     - ``rec_data[38]``
-   * - 78.444
-     - ``rec_data[2]``
-     - 82.668
-     - ``rec_data[4]``
-     - 85.932
-     - ``rec_data[31]``
-     - 88.812
      - ``rec_data[41]``
-   * - 78.924
-     - ``rec_data[5]``
+   * - 77.772
+     - ``rec_data[29]``
      - 82.860
-     - ``rec_data[8]``
-     - 86.028
-     - ``rec_data[51]``
-     - 88.908
-     - ``rec_data[42]``
-   * - 79.212
-     - ``rec_data[30]``
-     - 83.148
-     - ``rec_data[21]``
-     - 86.124
-     - ``rec_ready``
-     - 89.004
-     - ``rec_data[37]``
-   * - 79.404
-     - ``rec_data[9]``
-     - 83.532
-     - ``rec_data[7]``
-     - 86.220
-     - ``rec_data[20]``
-     - 89.772
-     - ``clk_core``
-   * - 79.500
-     - ``rec_data[1]``
-     - 83.628
-     - ``rec_data[22]``
-     - 86.316
-     - ``rec_valid``
-     - 89.868
-     - ``rec_data[39]``
-   * - 80.076
-     - ``rec_data[33]``
-     - 83.724
-     - ``rec_data[32]``
-     - 86.412
-     - ``rec_data[55]``
-     - 89.964
-     - ``rec_data[40]``
-   * - 80.172
-     - ``rec_data[11]``
-     - 83.820
-     - ``rec_data[14]``
-     - 86.508
+     - ``rec_data[13]``
+     - 85.452
      - ``rec_data[53]``
-     - 90.444
-     - ``rec_data[61]``
-   * - 80.268
-     - ``rec_data[52]``
-     - 84.108
-     - ``rec_data[26]``
-     - 86.604
-     - ``rec_data[50]``
-     - 90.540
-     - ``rec_data[57]``
-   * - 80.844
-     - ``rec_data[15]``
-     - 84.684
-     - ``rec_data[6]``
-     - 86.892
-     - ``rec_data[45]``
-     - 90.924
-     - ``rec_data[34]``
-   * - 81.036
-     - ``rec_data[0]``
-     - 84.780
-     - ``rec_data[18]``
-     - 87.084
-     - ``rec_data[43]``
-     - 91.020
-     - ``rec_data[58]``
-   * - 81.132
-     - ``rec_data[23]``
-     - 84.876
+     - 87.948
+     - ``rec_data[51]``
+   * - 78.444
+     - ``rec_data[9]``
+     - 82.956
+     - ``rec_data[8]``
+     - 85.548
+     - ``rec_data[28]``
+     - 88.140
+     - ``rec_data[42]``
+   * - 78.732
+     - ``rec_data[4]``
+     - 83.340
      - ``rec_data[62]``
-     - 87.276
-     - ``rec_data[44]``
-     - 91.116
+     - 85.644
+     - ``rec_data[31]``
+     - 88.236
+     - ``rec_data[37]``
+   * - 79.116
+     - ``rec_data[15]``
+     - 83.820
+     - ``rec_data[18]``
+     - 85.740
+     - ``rec_ready``
+     - 88.716
+     - ``rec_data[39]``
+   * - 79.692
+     - ``rec_data[23]``
+     - 83.916
+     - ``rec_data[6]``
+     - 85.836
+     - ``rec_data[43]``
+     - 88.812
+     - ``rec_data[40]``
+   * - 80.076
+     - ``rec_data[16]``
+     - 84.012
+     - ``rec_data[26]``
+     - 85.932
+     - ``rec_valid``
+     - 88.908
+     - ``rec_data[36]``
+   * - 80.364
+     - ``rec_data[14]``
+     - 84.108
+     - ``rec_data[7]``
+     - 86.028
+     - ``rec_data[32]``
+     - 89.484
      - ``rec_data[56]``
-   * - 81.228
-     - ``rec_data[54]``
-     - 84.972
-     - ``rec_data[63]``
-     - 87.468
-     - ``rec_data[49]``
-     - 91.212
-     - ``rec_data[35]``
-   * - 81.516
-     - ``rec_data[19]``
-     - 85.068
-     - ``rec_data[12]``
-     - 87.564
+   * - 80.460
+     - ``rec_data[30]``
+     - 84.204
+     - ``rec_data[55]``
+     - 86.124
      - ``rec_data[46]``
-     - 91.308
+     - 90.060
+     - ``rec_data[35]``
+   * - 81.036
+     - ``rec_data[11]``
+     - 84.396
+     - ``rec_data[0]``
+     - 86.220
+     - ``rec_data[47]``
+     - 90.252
+     - ``rec_data[61]``
+   * - 81.132
+     - ``rec_data[54]``
+     - 84.492
+     - ``rec_data[20]``
+     - 86.412
+     - ``rec_data[33]``
+     - 90.444
+     - ``rec_data[34]``
+   * - 81.420
+     - ``rec_data[19]``
+     - 84.588
+     - ``rec_data[1]``
+     - 86.604
+     - ``clk_core``
+     - 90.540
      - ``rec_data[59]``
    * - 81.708
-     - ``rec_data[16]``
-     - 85.164
+     - ``rec_data[24]``
+     - 84.684
+     - ``rec_data[12]``
+     - 86.796
+     - ``rec_data[50]``
+     - 90.636
+     - ``rec_data[58]``
+   * - 81.900
+     - ``rec_data[2]``
+     - 84.972
+     - ``rec_data[48]``
+     - 86.892
+     - ``rec_data[52]``
+     - 90.732
+     - ``rec_data[57]``
+   * - 82.188
+     - ``rec_data[63]``
+     - 85.068
      - ``rec_data[17]``
-     - 87.660
-     - ``rec_data[47]``
-     - 91.404
+     - 86.988
+     - ``rec_data[45]``
+     - 90.828
      - ``rec_data[60]``
 
-.. list-table:: East pins, run p3_banks
+.. list-table:: East pins, run closure
    :header-rows: 1
    :widths: 10 15 10 15 10 15 10 15
 
@@ -233,75 +238,75 @@ pin's centre. Each pin reaches 0.084 um into the block from its edge.
      - y (um)
      - Pin
    * - 87.180
-     - ``call_data[18]``
-     - 88.044
-     - ``call_data[7]``
-     - 88.908
-     - ``call_data[21]``
-     - 89.772
-     - ``call_data[10]``
-   * - 87.276
-     - ``call_data[23]``
-     - 88.140
-     - ``call_data[13]``
-     - 89.004
-     - ``call_data[8]``
-     - 89.868
-     - ``call_data[14]``
-   * - 87.372
-     - ``call_valid``
-     - 88.236
-     - ``call_data[19]``
-     - 89.100
-     - ``call_data[20]``
-     - 89.964
-     - ``call_data[24]``
-   * - 87.468
-     - ``call_data[29]``
-     - 88.332
-     - ``call_data[2]``
-     - 89.196
-     - ``call_data[15]``
-     - 90.060
-     - ``call_data[30]``
-   * - 87.564
-     - ``call_ready``
-     - 88.428
-     - ``call_data[22]``
-     - 89.292
-     - ``call_data[5]``
-     - 90.156
-     - ``call_data[6]``
-   * - 87.660
-     - ``call_data[26]``
-     - 88.524
-     - ``call_data[3]``
-     - 89.388
-     - ``call_data[9]``
-     - 90.252
-     - ``call_data[25]``
-   * - 87.756
-     - ``call_data[27]``
-     - 88.620
      - ``call_data[31]``
-     - 89.484
+     - 88.044
+     - ``call_data[26]``
+     - 88.908
+     - ``call_data[14]``
+     - 89.772
+     - ``call_data[11]``
+   * - 87.276
+     - ``call_data[1]``
+     - 88.140
+     - ``call_data[4]``
+     - 89.004
+     - ``call_data[18]``
+     - 89.868
+     - ``call_data[17]``
+   * - 87.372
+     - ``call_data[6]``
+     - 88.236
+     - ``call_data[20]``
+     - 89.100
+     - ``call_data[30]``
+     - 89.964
+     - ``call_data[28]``
+   * - 87.468
+     - ``call_ready``
+     - 88.332
+     - ``call_data[16]``
+     - 89.196
+     - ``call_data[21]``
+     - 90.060
+     - ``call_valid``
+   * - 87.564
+     - ``call_data[15]``
+     - 88.428
+     - ``call_data[5]``
+     - 89.292
+     - ``call_data[24]``
+     - 90.156
+     - ``call_data[19]``
+   * - 87.660
+     - ``call_data[27]``
+     - 88.524
+     - ``call_data[10]``
+     - 89.388
+     - ``call_data[22]``
+     - 90.252
+     - ``call_data[7]``
+   * - 87.756
      - ``call_data[12]``
+     - 88.620
+     - ``call_data[23]``
+     - 89.484
+     - ``call_data[13]``
      - 90.348
      - ``call_data[0]``
    * - 87.852
-     - ``call_data[16]``
+     - ``call_data[29]``
      - 88.716
-     - ``call_data[28]``
+     - ``call_data[25]``
      - 89.580
-     - ``call_data[17]``
+     - ``call_data[3]``
      -
      -
    * - 87.948
-     - ``call_data[1]``
+     - ``call_data[8]``
      - 88.812
-     - ``call_data[4]``
+     - ``call_data[2]``
      - 89.676
-     - ``call_data[11]``
+     - ``call_data[9]``
      -
      -
 
@@ -328,8 +333,8 @@ cycle, counted from the block's mean register clock arrival (see Clock):
      - The wire from the pin and the detector's setup
 
 For direct abutment, the detector's east-edge pins must sit on M4 at exactly
-the y positions of the table of west pins. Note that ``clk_core`` (y 89.772)
-and ``rst_n`` (y 85.740) sit among the record pins. With the detector flush
+the y positions of the table of west pins. Note that ``clk_core`` (y 86.604)
+and ``rst_n`` (y 85.164) sit among the record pins. With the detector flush
 against the block, they must reach the block through the detector as
 feedthroughs. Otherwise you must leave a channel between the two blocks for
 the top router, and its wire delay then comes out of the budgets above.
@@ -385,7 +390,7 @@ east, and its calls leave westward toward the read buffer. Every x coordinate
 of the block becomes 270.648 - x, which moves the M9 supply straps too (see
 Power). A copy mirrored about the X axis (MX, or R180) swaps the scan ports
 between north and south, and every y becomes 170.100 - y, so the west pins
-span y 78.696 to 92.040 and the east pins y 79.752 to 82.920.
+span y 79.272 to 93.096 and the east pins y 79.752 to 82.920.
 
 Choose the orientation of each quadrant from the side of its detector:
 
@@ -400,14 +405,14 @@ Where all four quadrants keep the detector on the west, every copy can be R0.
 Clock
 -----
 
-``clk_core`` enters on the west edge (M4, y 89.772). The tree inside the
-block has eight clock gates near its root and 808 buffers, and reaches 5,209
+``clk_core`` enters on the west edge (M4, y 86.604). The tree inside the
+block has eight clock gates near its root and 824 buffers, and reaches 5,209
 flops and the seven SRAM clock pins. The insertion delay below runs from the
 ``clk_core`` pin to each register clock pin, midway between the early and
 late arrival with OCV, as the sign-off measures it, with a BUFx4 driving the
 pin.
 
-.. list-table:: Insertion delay from the clk_core pin, run p3_banks (ps)
+.. list-table:: Insertion delay from the clk_core pin, run closure (ps)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -416,53 +421,53 @@ pin.
      - TT 0.70 V 25 C
      - FF 0.77 V 0 C
    * - Flops, mean (5,209 pins)
-     - 403.1
-     - 305.2
-     - 250.4
+     - 404.4
+     - 305.8
+     - 250.5
    * - Flops, min to max
-     - 359.7 to 439.3
-     - 264.1 to 333.2
-     - 208.5 to 274.4
+     - 305.1 to 441.9
+     - 226.9 to 334.8
+     - 184.1 to 276.6
    * - Flops, spread
-     - 79.5
-     - 69.1
-     - 66.0
+     - 136.8
+     - 107.9
+     - 92.5
    * - Port registers, mean (203 flops)
-     - 417.4
-     - 312.5
-     - 253.8
+     - 427.8
+     - 324.4
+     - 266.7
    * - Port registers, from the flop mean
-     - -5.2 to +36.2
-     - -7.9 to +18.6
-     - -9.6 to +10.3
+     - -2.6 to +34.6
+     - -5.6 to +28.9
+     - -7.2 to +25.9
    * - SRAM clock pins (7)
-     - 350.1 to 375.7
-     - 266.8 to 287.5
-     - 214.0 to 240.4
+     - 307.4 to 369.4
+     - 226.8 to 277.0
+     - 182.1 to 226.6
    * - Slew at the pin behind BUFx4
-     - 66.7
-     - 44.6
-     - 32.0
+     - 65.5
+     - 43.8
+     - 31.3
    * - Clock tree path arcs of the Liberty view, min and max
-     - 189.2, 375.9
-     - 139.8, 280.0
-     - 112.1, 225.7
+     - 273.2, 421.5
+     - 207.8, 324.5
+     - 169.3, 270.6
 
 The port registers are the flops that the record and call ports reach through
 logic alone. The sign-off command checks them too, counting 220 registers,
-and found the worst within 36.2 ps (SS), 38.6 ps (TT) and 39.4 ps (FF) of the
+and found the worst within 34.6 ps (SS), 28.9 ps (TT) and 25.9 ps (FF) of the
 mean, against its limit of 55.6 ps (5% of the period). It found the clock pin
-slew of every flop at 33.9 ps or less at TT.
+slew of every flop at 30.3 ps or less at TT.
 
 The block's port budgets count from the mean flop arrival, not from the
 ``clk_core`` pin. Balance the top's tree so that the mean arrival inside the
-block (403.1 ps behind the pin at SS) lines up with the clock at the
+block (404.4 ps behind the pin at SS) lines up with the clock at the
 detector's registers and at the read buffer. In other words, treat the pin as
 a sink with that insertion delay. The clock tree path arcs of the Liberty
-views are lower than the measured arrivals (375.9 ps at most at SS, against
-the flop mean of 403.1 ps), so do not balance to them. Where your clock tree
-tool reads the insertion delay of a block from its Liberty, give it the mean
-above instead. Drive the pin with a slew no worse than the BUFx4 of the table.
+views (273.2 ps and 421.5 ps at SS) do not give that mean, so do not balance
+to them. Where your clock tree tool reads the insertion delay of a block from
+its Liberty, give it the mean above instead. Drive the pin with a slew no
+worse than the BUFx4 of the table.
 
 The same pin carries the 10 ns shift clock in scan shift (see Scan).
 
@@ -470,7 +475,7 @@ Reset
 -----
 
 ``rst_n`` is synchronous and active low, and enters on the west edge (M4,
-y 85.740). The block registers it once before it reaches the logic. Hold it
+y 85.164). The block registers it once before it reaches the logic. Hold it
 low for at least 4 rising edges of ``clk_core`` with the clock running. While
 it is low, ``rec_ready`` and ``call_valid`` are low, because the raw
 ``rst_n`` is ANDed into both. After it rises, ``rec_ready`` rises within 4
@@ -499,18 +504,18 @@ must drop such a first word.
 Drive ``rst_n`` from a register on ``clk_core`` near the west edge. The
 constraints give it 180 ps of input delay after the mean clock arrival,
 because the raw ``rst_n`` reaches ``call_valid`` across the die, and that path
-has 16.3 ps of setup slack at SS in run p3_banks.
+has 28.3 ps of setup slack at SS in run closure.
 
 Timing at the boundary
 ----------------------
 
 The slacks below are the worst paths of each port group in functional mode,
 with the external delays of the constraints (0 for every minimum delay), in
-run p3_banks. They are the margins that the block leaves you. A top that
+run closure. They are the margins that the block leaves you. A top that
 takes more than its budget, or that clocks the detector or the read buffer
 away from the block's mean arrival, spends them.
 
-.. list-table:: Worst slack of the port paths, func mode, run p3_banks (ps)
+.. list-table:: Worst slack of the port paths, func mode, run closure (ps)
    :header-rows: 1
    :widths: 22 14 13 13 13 13 12
 
@@ -523,61 +528,63 @@ away from the block's mean arrival, spends them.
      - Hold FF
    * - ``rec_valid``, ``rec_data``
      - 445 in
-     - +106.0
-     - +250.2
-     - +332.7
-     - +42.7 / +27.1
-     - +14.7
+     - +69.7
+     - +228.7
+     - +321.2
+     - +77.3 / +43.6
+     - +24.0
    * - ``rec_ready``
      - 500 out
-     - +277.1
-     - +315.6
-     - +337.3
-     - +90.2 / +58.8
-     - +40.2
+     - +196.0
+     - +260.4
+     - +297.1
+     - +163.0 / +108.3
+     - +76.4
    * - ``call_ready``
      - 555 in
-     - +37.1
-     - +167.6
-     - +239.9
-     - +104.5 / +80.3
-     - +63.3
+     - +45.2
+     - +174.6
+     - +248.9
+     - +108.0 / +72.2
+     - +51.6
    * - ``call_valid``, ``call_data``
      - 610 out
-     - +16.3
-     - +84.7
-     - +124.4
-     - +223.0 / +155.0
-     - +114.0
+     - +28.3
+     - +92.4
+     - +128.6
+     - +180.3 / +131.0
+     - +102.3
    * - ``rst_n``
      - 180 in
-     - +16.3
-     - +84.7
-     - +124.4
-     - +30.1 / +17.3
-     - +10.5
+     - +28.3
+     - +92.4
+     - +128.6
+     - +29.7 / +23.3
+     - +18.8
    * - ``scan_in``
      - 222 in
-     - +636.0
-     - +695.2
-     - +727.8
-     - +5.0 / +5.9
-     - +0.5
+     - +621.5
+     - +683.0
+     - +719.0
+     - +35.7 / +20.1
+     - +14.9
    * - ``scan_out``
      - 222 out
-     - +476.6
-     - +554.0
-     - +601.4
-     - +122.2 / +82.0
-     - +54.1
+     - +516.8
+     - +588.5
+     - +629.4
+     - +106.8 / +71.4
+     - +48.6
 
 The worst record input path runs from ``rec_valid`` to the enable of the
 ingress clock gate. The worst call output path is the raw ``rst_n`` to
-``call_valid``. The thin hold margin of ``scan_in`` (+0.5 ps at FF, into a
-metric register's scan input) means that you must not drive the scan inputs
-from a register clocked earlier than the block's mean arrival. Paths that
-touch the SRAMs are estimates (see Views), but none of the worst paths in the
-table starts or ends at one.
+``call_valid``. The hold margins of ``scan_in`` (+14.9 ps at FF, into the scan
+input of an ingress register) and of ``rst_n`` (+18.8 ps at FF) are the
+thinnest, so you must not drive these ports from a register clocked earlier
+than the block's mean arrival. Time hold at the boundary flat, because the
+Liberty views overstate it (see Views). Paths that touch the SRAMs are
+estimates (see Views), but none of the worst paths in the table starts or
+ends at one.
 
 Power
 -----
@@ -586,7 +593,7 @@ The block takes its supplies on M9 straps only, which are its supply pins.
 They run north to south from y 1.071 to 169.029 um, 1.0 um wide, each net at
 a pitch of 5.4 um, with VDD and VSS interleaved 2.7 um apart.
 
-.. list-table:: Supply pins, run p3_banks
+.. list-table:: Supply pins, run closure
    :header-rows: 1
    :widths: 14 12 37 37
 
@@ -608,12 +615,12 @@ whole outline (see Routing and keep-outs), so your grid must land on the
 straps from above, through V9 from the Pad layer.
 
 The sign-off solved the static drop on the final database at TT with the
-workload's activity (69.74 mW, about 100 mA a rail at 0.7 V), with ideal
+workload's activity (69.49 mW, about 99 mA a rail at 0.7 V), with ideal
 supplies at the M9 straps. The specification allows 2.5% on each rail for the
 whole path from the supply to the cells, and the drops of the levels add. The
 top may therefore take what the block leaves.
 
-.. list-table:: Static drop budget, TT, workload activity, run p3_banks
+.. list-table:: Static drop budget, TT, workload activity, run closure
    :header-rows: 1
    :widths: 20 26 27 27
 
@@ -622,9 +629,9 @@ top may therefore take what the block leaves.
      - Share left to the top
      - At 0.7 V
    * - VDD
-     - 0.773% (5.41 mV)
-     - 1.727%
-     - 12.1 mV
+     - 0.584% (4.09 mV)
+     - 1.916%
+     - 13.4 mV
    * - VSS
      - 0.639% (4.47 mV)
      - 1.861%
@@ -632,7 +639,10 @@ top may therefore take what the block leaves.
 
 The SRAM powers in these figures are the specification's estimates (2.0 mW
 for each 256x128, 1.6 mW for each 64x256 and 1.2 mW for each 256x32 macro),
-so the drop is an estimate too.
+so the drop is an estimate too. The power reports that ``make power`` writes
+from the final database of run closure give 69.35 mW at TT and 62.74 mW at SS
+over the workload, and 12.60 mW at TT with the clock running and no records,
+of which 12.10 mW is SRAM power.
 
 Routing and keep-outs
 ---------------------
@@ -648,7 +658,7 @@ lies in that margin, and the M9 straps stop 1.071 um short of the north and
 south edges. The block's own pin channel blockages lie inside the core and do
 not concern you. Keep your cells and wires out of the outline, reach each pin
 on its own layer straight across its edge, and leave the west pin window
-(y 78.060 to 91.404) and the east pin window (y 87.180 to 90.348) free for
+(y 77.004 to 90.828) and the east pin window (y 87.180 to 90.348) free for
 those wires.
 
 Scan
@@ -659,7 +669,7 @@ to ``scan_out[i]``. The flops of the kit have only a QN output, so the data
 is inverted at each flop. A chain of even length returns the pattern as it
 was shifted in, and one of odd length returns it inverted.
 
-.. list-table:: Scan chains, run p3_banks
+.. list-table:: Scan chains, run closure
    :header-rows: 1
    :widths: 20 20 60
 
@@ -693,22 +703,24 @@ was shifted in, and one of odd length returns it inverted.
        gate, so every region is clocked while the chains shift. The scan
        ports and ``scan_en`` get 2,000 ps on each side.
 
-In shift at SS, the sign-off of run p3_banks found +7,747 ps of setup slack
-from the scan inputs and +7,588 ps to the scan outputs, and the hold of the
-scan inputs is that of func. The ``scan_en`` tree to every SE pin leaves
-+6,174.6 ps of setup at SS in shift (final stage report of the run). The
-constraints time ``scan_en`` only as a constant 0 in func and as a 10 ns input
-in shift, so change it only while the clock is stopped or runs at the shift
-period.
+In shift at SS, the sign-off of run closure found +7,733 ps of setup slack
+from the scan inputs and +7,628 ps to the scan outputs, and its worst hold
+(+19.0 ps) lies between two flops of a chain. The ``scan_en`` tree to every SE
+pin leaves +6,247.4 ps of setup at SS in shift (final stage report of the
+run). The constraints time ``scan_en`` only as a constant 0 in func and as a
+10 ns input in shift, so change it only while the clock is stopped or runs at
+the shift period.
 
 Views
 -----
 
-The hand-off views are built from the final database of the run. The Liberty
-and SPEF views are written once per corner, in a session that reads that
-corner's Liberty alone.
+The hand-off views of run closure were written from its final database by
+``make views`` at commit 48f0b18. Each corner is written in a session that
+reads that corner's Liberty alone, extracts the parasitics and times the
+block on them, and the SDC of each mode is written in a session of its own at
+SS.
 
-.. list-table:: Hand-off views, run p3_banks
+.. list-table:: Hand-off views, run closure
    :header-rows: 1
    :widths: 24 22 54
 
@@ -721,30 +733,67 @@ corner's Liberty alone.
        outline
    * - ``basecaller_SS.lib``, ``_TT``, ``_FF``
      - SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
-     - Timing models of func mode only, written without a driver on the
-       inputs. ``scan_en`` carries no arc, and shift is not modelled.
+     - Timing models of func mode, each timed on the SPEF of its corner and
+       written without a driver on the inputs. ``scan_en`` is left free, so
+       it carries setup and hold arcs like the other inputs. Shift is not
+       modelled.
    * - ``basecaller_SS.spef``, ``_TT``, ``_FF``
      - one RC set
-     - Extracted with the kit's single set of RC rules, so the three files
-       hold the same parasitics
+     - The same nominal parasitics in all three files (see below)
    * - ``basecaller.v``
      - none
-     - Final netlist with the scan chains and the tree
-   * - ``basecaller.sdc``
-     - written by the SS session
-     - Func mode as the timer held it, with ``scan_en`` at 0, the OCV
-       derates, and the port delays referred to the register clock pin
-       nearest the mean arrival at SS. It sets no driving cell, and shift is
-       not written. Time shift with the project's ``flow/basecaller.sdc`` and
-       ``SIGNOFF_MODE`` set to ``shift``.
+     - Final netlist with the scan chains and the tree, without fill and tap
+       cells
+   * - ``basecaller_func.sdc``, ``basecaller_shift.sdc``
+     - written at SS
+     - The sign-off constraints of each mode as the timer held them, with
+       ``scan_en`` at 0 in func and at 1 in shift, the OCV derates, a BUFx4
+       on every input, the sign-off loads, and the port delays referred to a
+       register clock pin near the mean arrival at SS
    * - ``basecaller.gds``
      - none
      - The seven SRAMs are empty cells, because the kit's SRAM macros have
        an abstract and no layout. Real SRAM layouts with the same LEF must
        replace them before the GDS is complete.
 
+The views check of run closure read every view back and passed (35 passed,
+0 failed). It times every port path (234 of them) flat, on the delivered
+netlist and SPEF, and again through the Liberty view of each corner.
+
+Note that the Liberty views carry one clock-to-output arc per output and the
+late-derated delays, so port hold read through them is optimistic against
+flat timing. The check printed these differences of slack, the view's less
+the flat one:
+
+.. list-table:: Liberty views against flat timing, port paths, run closure (ps)
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Corner
+     - Setup, view minus flat
+     - Hold, view minus flat
+   * - SS
+     - +1.2 to +42.7
+     - +23.9 to +82.7
+   * - TT
+     - +0.8 to +34.0
+     - +15.5 to +64.2
+   * - FF
+     - +1.0 to +27.9
+     - +11.6 to +49.5
+
+The worst is +82.7 ps, on the hold of ``call_data[18]`` at SS (flat
++249.4 ps, view +332.1 ps), and setup through the views is optimistic too, by
+up to 42.7 ps. The views check judges only the slack sign. It fails a port
+path where the view gives it another sign than flat timing and the flat slack
+lies more than 10 ps from zero, so a view that passes can still overstate a
+margin by the amounts above. Until views with min and max arcs exist, time
+hold at the boundary flat, with the delivered netlist and SPEF. The SPEF of
+the three corners is one nominal extraction, because the kit has one rules
+file, so flat timing at SS and FF also runs on nominal RC.
+
 The SRAM macros have typical timing models only. The same typical arcs stand
 in the SS, TT and FF views, derated by 10% instead of 5% in the constraints,
 so every figure that rests on an SRAM arc, and the SRAM powers behind the
-drop, are estimates. The DRC and LVS of the run took the SRAMs as black boxes
-with their LEF pins.
+drop, are estimates. The DRC and LVS of run closure took the SRAMs as black
+boxes with their LEF pins.

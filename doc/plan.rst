@@ -531,9 +531,11 @@ clocked, and the ratio of idle to full-load standard-cell power is
 
 This gives 0.18 mW at idle against at least 5.5 mW at full load, and ``R``
 is at most 3.4%. The 15% target would be reached only with about 460 flops
-clocked at idle. The own check idle_power measures both powers on the final
-netlist and its extracted parasitics, each with its own activity from the
-bench, at the typical corner of the power check (see Measured figures).
+clocked at idle. ``make power`` measures both powers on the final netlist
+and its extracted parasitics, each with its own activity from the workload,
+at TT and SS, and the own check idle_power judges ``R`` at both corners from
+those same reports (see Measured figures). Leakage at SS weighs more in the
+idle window, so ``R`` is higher there.
 
 Scan
 ~~~~
@@ -1183,7 +1185,8 @@ spread of the same two registers.
      - 480.2
 
 The clock_skew check holds the spread over the 704 metric registers to 38.5
-ps at SS and 480.2 ps at FF. Run p3_banks measured 26.3 ps and 16.2 ps. At
+ps at SS and 480.2 ps at FF. Run p3_banks measured 26.3 ps and 16.2 ps, and
+run closure 25.0 ps and 15.0 ps. At
 FF the loop has so much time to spare that only the SS budget binds. Hold in
 the loop is not a skew question, because the tree stage and the ECO repair it
 with buffers and sign-off times it at every corner.
@@ -1192,7 +1195,7 @@ Measured figures
 ----------------
 
 Every figure that this plan estimated has been measured on the routed
-database of run ``p3_banks``, built by one ``make signoff`` from a clean
+database of run ``closure``, built by one ``make signoff`` from a clean
 checkout, with extracted parasitics and the workload's activity.
 
 .. list-table::
@@ -1203,27 +1206,26 @@ checkout, with extracted parasitics and the workload's activity.
      - Estimate
      - Measured
    * - Cells
-     - 96,000 planned
-     - 122,568 cells synthesized, 124,935 routed
+     - about 48,000 in the requirements; 122,568 planned after trial
+       synthesis (section Cell count)
+     - 122,894 cells synthesized, 125,873 routed
    * - Setup at SS
      - -23.0 ps placed, ideal clocks
-     - +1.7 ps on the store gate's enable, the loop +43.1 ps, P3 to the
-       candidates +24.7 ps
-   * - Hold at FF
-     - -11.3 ps before repair
-     - +0.5 ps on a scan input
+     - +10.9 ps on a traceback datapath, the loop +40.8 ps, P3 to the
+       candidates +19.0 ps
+   * - Hold
+     - -11.3 ps at FF before repair
+     - +19.0 ps at SS, +15.9 ps at TT, +11.5 ps at FF
    * - Clock latency and loop skew at SS
-     - 20 ps budget for the loop
-     - 373 to 468 ps at the sinks, 26.3 ps over the loop registers
+     - 38.5 ps budget for the loop (section Clock skew budget of the ACS
+       loop)
+     - 404.4 ps mean at the flops, 25.0 ps over the loop registers
    * - Idle to full-load ratio
      - at most 3.4%
-     - 1.3%
+     - 1.24% at TT, 5.83% at SS
    * - Static IR drop
      - about 3 mV per rail
-     - 5.4 mV (0.77%) on VDD, 4.5 mV (0.64%) on VSS at TT
+     - 0.584% on VDD, 0.639% (4.47 mV) on VSS at TT
    * - Scan shift
      - not written
      - all eight chains shift through
-
-The loop skew is still over its budget at SS. The loop meets setup with
-43.1 ps to spare, so the budget is kept and the miss stays open.

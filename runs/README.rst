@@ -28,6 +28,7 @@ eco_trial           2026-12-25 b3413e5 ECO       -1.4           +4.2            
 route_second        2026-12-25 b3413e5 final     -18.2  -749.5  -9.4     0        0     14,536
 p3_banks            2026-12-25 b185797 final     +1.7   0.0     +0.5     0        0     14,727
 cts_small_clusters  2026-12-25 b185797 clock     -27.9  -30.1   -18.5
+closure             2026-12-26 27aa32d final     +10.9  0.0     +11.5    0        0     14,811
 =================== ========== ======= ========= ====== ======= ======== ======== ===== =========
 
 The records are ``place_trial.rst`` for the placement runs,
@@ -36,7 +37,9 @@ The records are ``place_trial.rst`` for the placement runs,
 ``place_gate_latency`` trial, ``eco_trial.rst`` for the ECO on the database of
 ``route_first``, ``route_second.rst`` for the second routed pass,
 ``p3_banks.rst`` for the P3 banks, built by one ``make signoff`` from a clean
-checkout with the ECO in the chain, and the ``cts_small_clusters`` trial, ``grt_layers.rst`` for the
+checkout with the ECO in the chain, and the ``cts_small_clusters`` trial,
+``closure.rst`` for the closing run from a clean checkout, with its sign-off,
+release, views and power excerpts in ``closure_excerpts.txt``, ``grt_layers.rst`` for the
 global route and ``route_first.rst`` for the detailed route and the final
 database, timed on its extracted SPEF. ``pdn_m8_m9.rst`` records the grid on
 M8 and M9, placed on the floorplan of ``place_select_w11`` with that run's

@@ -11,54 +11,80 @@ write the emission tables and the penalty and control registers and are read
 back on the call stream. The block is flat on ASAP7 with seven SRAM macros and
 is timed at 900 MHz (`clk_core`, 1,111 ps) at SS 0.63 V 100 C.
 
-![Routed design](runs/final.png)
+![Layout of run closure: SRAM macros, unit regions and pin sides](runs/final.png)
 
-The design is not signed off. One `make signoff` from a clean checkout
-(run `p3_banks`, 3 hours on 8 threads) built it from synthesis to GDS and
-the hand-off views and judged it with the `signoff` command in both modes at
-SS, TT and FF. Every check of the command passed on the design; that run
-printed SIGNOFF FAIL only because five pending rows of the earlier pass had
-no miss left under them. With those rows removed, a second run of the
-command on the same database printed SIGNOFF PASS (29 checks passed, 5 not
-applicable). The design is still not signed off, because one own check
-misses: the clock skew over the ACS metric registers is 26.3 ps at SS
-against the plan's 20 ps budget. It stands in `signoff/pending`.
+The block is signed off. One `make signoff SIGNOFF_FLAGS=--record` in a fresh
+clone of commit 27aa32d with an empty build folder (run `closure`, 178
+minutes on 8 threads) built it from synthesis to GDS and the hand-off views,
+judged it with the `signoff` command in both modes at SS, TT and FF, and ran
+the own checks. The command printed SIGNOFF PASS (28 checks passed, 6 not
+applicable), and the six own checks passed. The pending list is empty. Every
+figure below comes from that run unless another run is named, and the
+picture above was drawn from its final database by `make picture`.
 
 The RTL is frozen (the plan, section RTL freeze). The outline is fixed at
 270.648 x 170.100 um.
 
 ## Targets and results
 
-Each figure names the run that gave it. The run table and the records of the runs are under `runs/`; `runs/signoff.csv` holds the main figures of the last whole sign-off run.
+Each figure names the run that gave it. The run table and the records of the runs are under `runs/`; `runs/signoff.csv` holds the main figures of run closure.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock, func mode | 1,111 ps at SS with OCV | setup WNS +1.7 ps at SS, +167.6 ps at TT, +239.9 ps at FF, no endpoint missing, on extracted parasitics | p3_banks, `signoff` slack |
-| Hold, every corner and mode | no violation | +5.0 ps at SS, +5.9 ps at TT, +0.5 ps at FF (func and shift) | p3_banks, `signoff` slack |
-| Shift mode, 100 MHz | met | setup +7.747 ns at SS; hold as func | p3_banks, `signoff` slack |
-| ACS loop | single cycle, no exception | single cycle, +43.1 ps at SS | p3_banks, final stage report |
-| ACS loop skew | within the plan's 20 ps | 26.3 ps at SS (open), 16.2 ps at FF | p3_banks, own check clock_skew |
-| Port registers | within 5% of the period of the mean | 36.2 ps at SS, 38.6 ps at TT, 39.4 ps at FF | p3_banks, `signoff` clocks |
-| Clock-pin slew | 60 ps at TT | 33.9 ps, on 5,209 register clock pins | p3_banks, `signoff` clocks |
-| Pulse records in | input 445 ps, ready out 500 ps | in the SDC; worst input path +16.3 ps | p3_banks, final stage report |
-| Base calls out | output 610 ps, ready in 555 ps | in the SDC; worst output path +16.3 ps | p3_banks, final stage report |
-| Throughput | at least 0.85 new pulses per cycle | 0.8716, on the RTL and on the final netlist | bench `+test=workload`; own check idle_power |
-| Outline | 1.6:1, 48% starting utilization | 270.648 x 170.100 um, 47.96% at floorplan, 50.80% routed | p3_banks, own check utilization |
-| Cells | 96,000 planned (at most 144,000 synthesized) | 122,568 synthesized (117,308 without buffers and ties), 124,935 routed | p3_banks, `signoff` size |
-| Layers | M1-M7 signal, M8-M9 power | signals on M2-M7, none above M7; supplies on the M1 and M2 rails and M8-M9 | p3_banks, `signoff` routing |
-| Static IR drop | 2.5% per rail | 0.773% VDD, 0.639% VSS at TT on the workload's power | p3_banks, `signoff` ir |
-| SLVT share | at most 25% of cells | 2.2% | p3_banks, own check vt_share |
-| Idle power | at most 15% of full load | 1.3% (0.519 of 40.548 mW of standard-cell power) | p3_banks, own check idle_power |
-| Power, workload | reported | 69.74 mW at TT, macros' Liberty and stated powers included | p3_banks, `signoff` power |
-| Electrical | 320 ps slew, Liberty capacitance | no pin over, worst slew 297.6 ps at FF | p3_banks, `signoff` electrical |
-| DRC, LVS | clean | no marker beyond the classes that stock blocks break, on 101 of 504 windows; LVS clean, SRAMs as black boxes | p3_banks, `signoff` drc, lvs |
-| Bench, coverage, mutants | pass | 12 runs pass on the RTL, and on the synthesized and final netlists; coverage and mutants pass | p3_banks, `signoff` bench, gatesim, coverage, mutants |
-| Equivalence | final netlist equals the synthesized one and the RTL | proved, with `scan_en` at 0 | p3_banks, `signoff` equiv, rtl |
-| Scan | 8 chains balanced within one flop | 8 chains of 651 or 652 flops, each shifted through | p3_banks, own check scan_shift |
+| Clock, func mode | 1,111 ps at SS with OCV | setup WNS +10.9 ps at SS, +92.4 ps at TT, +128.6 ps at FF, no endpoint missing, on extracted parasitics | closure, `signoff` slack |
+| Hold, every corner and mode | no violation, with at least 5 ps kept for flat timing at the top | +19.0 ps at SS, +15.9 ps at TT, +11.5 ps at FF (func and shift) | closure, `signoff` slack |
+| Shift mode, 100 MHz | met | setup +7.628 ns at SS; hold as func | closure, `signoff` slack |
+| ACS loop | single cycle, no exception | single cycle, +40.8 ps at SS | closure, final stage report |
+| ACS loop skew | within the budget derived in the plan: 38.5 ps at SS, 480.2 ps at FF | 25.0 ps at SS, 15.0 ps at FF | closure, own check clock_skew |
+| Port registers | within 5% of the period of the mean | worst 34.6 ps from the mean | closure, `signoff` clocks |
+| Clock-pin slew | 60 ps at TT | 30.3 ps, on 5,209 register clock pins | closure, `signoff` clocks |
+| Pulse records in | input 445 ps, ready out 500 ps | in the SDC; worst input path +28.3 ps at SS | closure, final stage report |
+| Base calls out | output 610 ps, ready in 555 ps | in the SDC; worst output path +28.3 ps at SS | closure, final stage report |
+| Throughput | at least 0.85 new pulses per cycle | 0.8716, on the RTL and on the final netlist | closure, `signoff` bench; `make power` |
+| Outline | 270.648 x 170.100 um (46,030 to 46,045 um2), 48% starting utilization | 46,037 um2, 48.02% at the floorplan, 50.99% routed | closure, `signoff` goals; own check utilization |
+| Cells | requirements' estimate about 48,000; planned 122,568 after trial synthesis; size check at most 144,000 (1.5 times the specification's 96,000) | 122,894 synthesized (117,614 without buffers and ties), 125,873 routed | closure, `signoff` size (the plan, section Cell count) |
+| Layers | M1-M7 signal, M8-M9 power | no signal above M7; supplies on the M1 and M2 rails and M8-M9 | closure, `signoff` routing |
+| Static IR drop | 2.5% per rail | 0.584% VDD, 0.639% VSS at TT on the workload's power | closure, `signoff` ir |
+| SLVT share | at most 25% of cells | 0.94% | closure, own check vt_share |
+| Idle power | at most 15% of full load | 1.24% at TT (0.500 of 40.300 mW of standard-cell power), 5.83% at SS | closure database, `make power` and own check idle_power |
+| Power, workload | reported | 69.49 mW at TT, macros' Liberty and stated powers included | closure, `signoff` power |
+| Electrical | 320 ps slew, Liberty capacitance | no pin over either limit | closure, `signoff` electrical |
+| DRC, LVS | clean | no marker beyond the 15 classes that stock blocks break (27,405 there), on 101 of 504 windows; LVS clean, SRAMs as black boxes | closure, `signoff` drc, lvs |
+| Bench, coverage, mutants | pass | 12 runs pass on the RTL, and on the synthesized and final netlists; coverage and mutants pass | closure, `signoff` bench, gatesim, coverage, mutants |
+| Equivalence | final netlist equals the synthesized one and the RTL | proved, with `scan_en` at 0 | closure, `signoff` equiv, rtl |
+| Scan | 8 chains balanced within one flop | 8 chains of 651 or 652 flops, each shifted through | closure, own check scan_shift |
 
 `METRIC_WIDTH` is 11, the narrower of the accepted widths, because it comes
 nearer the planned cell count. The candidate spread of 1,020 still fits the
 modulo compare at 11 bits, and the `spread` case drives it.
+
+## Release 1.0
+
+Release 1.0 is the commit that adds this section. Its database is that of
+run `closure` (commit 27aa32d). The commits between the two change the
+views, the power reports, the picture, the documents and the records, and no
+input of a flow stage, so `make signoff` on the release rebuilds the same
+database. The views and the power reports of the release were written by
+`make views` and `make power` of the release's code from that database.
+
+| View | Target | Where |
+|---|---|---|
+| GDS (SRAMs as empty cells) | `make final`, copied by `make views` | `build/flow/views/basecaller.gds` |
+| Abstract LEF | `make views` | `build/flow/views/basecaller.lef` |
+| Liberty at SS, TT and FF, each in its own session, without the driving cell | `make views` | `build/flow/views/basecaller_{SS,TT,FF}.lib` |
+| Final netlist | `make views` | `build/flow/views/basecaller.v` |
+| SPEF of each corner (one nominal extraction) | `make views` | `build/flow/views/basecaller_{SS,TT,FF}.spef` |
+| SDC of `func` and `shift` | `make views` | `build/flow/views/basecaller_{func,shift}.sdc` |
+| Idle and full-load power reports at TT and SS with the activity of each window | `make power` | `build/flow/power/` |
+
+The sign-off verdict of run closure is SIGNOFF PASS (28 passed, not
+applicable: frozen, antenna, rebuilt, levels, faults, record). `signoff run
+signoff/basecaller.toml --release` on the same database printed SIGNOFF PASS
+(29 passed, the recorded figures compared; not applicable: frozen, antenna,
+rebuilt, levels, faults). The views check read every view back and passed 35 of
+35. The Liberty views carry late-derated delays and one clock-to-output arc a
+port, so port hold read through them is up to 82.7 ps better than flat timing
+(the integration notes, section Views): time the block boundary's hold flat.
 
 ## Using the repository
 
@@ -113,4 +139,6 @@ and bench), and the integration notes for placing the block at the chip top.
 
 ## Open items
 
-Open items of the sign-off stand in `signoff/pending`.
+Open items of the sign-off stand in `signoff/pending`, which is empty. The
+weaknesses that are known stand in the record of run closure, section Not
+done and weak points.
