@@ -244,6 +244,24 @@ at TT (0.500 of 40.300 mW of standard-cell power) and 5.83% at SS, where
 leakage weighs more in the idle window. The summary is in
 ``closure_excerpts.txt``.
 
+The own checks of commit 48f0b18, whose idle_power check takes the ratio
+from those power reports, passed on the same database (``make own-checks``,
+8 minutes, 6 passed, 0 failed)::
+
+    idle_power: PASS idle ratio at TT: 0.500 / 40.300 mW = 1.2%, limit 15%
+    idle_power: PASS idle ratio at SS: 1.964 / 33.689 mW = 5.8%, limit 15%
+
+New user's try
+--------------
+
+A fresh clone of commit b730267, the release's records, ran ``.ci/run``
+with an empty HOME: ``7 passed, 0 failed`` in 10 minutes 49 seconds. A
+second fresh clone of the same commit ran ``make
+VIEWS_SOURCE=<build of run closure>/flow VIEWS_BUILD=<own folder> views``
+on the release database: every view was written and the views check ended
+``35 passed, 0 failed``, in 12 minutes 45 seconds. Neither needed a step
+that the README does not give.
+
 Not done and weak points
 ------------------------
 
@@ -261,3 +279,6 @@ Not done and weak points
   scan hops, where 62 had served at 10 ps.
 - The SRAM figures rest on typical-only Liberty views with a doubled derate,
   and the SRAMs are empty cells in the GDS.
+- No whole ``make signoff`` of the release commit was run. Its flow stages'
+  inputs equal those of 27aa32d, and its views, power reports, own checks and
+  a second sign-off run were run on the database of this run.

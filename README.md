@@ -60,8 +60,8 @@ modulo compare at 11 bits, and the `spread` case drives it.
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds this section. Its database is that of
-run `closure` (commit 27aa32d). The commits between the two change the
+Release 1.0 is commit b730267. Its database is that of run `closure`
+(commit 27aa32d). The commits between the two change the
 views, the power reports, the picture, the documents and the records, and no
 input of a flow stage, so `make signoff` on the release rebuilds the same
 database. The views and the power reports of the release were written by
@@ -85,6 +85,11 @@ rebuilt, levels, faults). The views check read every view back and passed 35 of
 35. The Liberty views carry late-derated delays and one clock-to-output arc a
 port, so port hold read through them is up to 82.7 ps better than flat timing
 (the integration notes, section Views): time the block boundary's hold flat.
+
+Before the release, a fresh clone of b730267 ran `.ci/run` with an empty
+HOME (7 passed, 0 failed, 10 minutes 49 seconds), and another fresh clone
+ran `make views` from the release database (views check 35 passed, 0
+failed). The record of run closure gives both.
 
 ## Using the repository
 
