@@ -69,23 +69,27 @@ PICTURE_TITLE ?= basecaller
 picture:
 	$(PYTHON) flow/picture.py $(PICTURE_DB) runs/final.png --title "$(PICTURE_TITLE)"
 
-# Rebuild everything to GDS and the hand-off views, then judge it with the
-# sign-off command and the project's own checks of the final database. A
-# setup miss at global route goes on to detailed routing here, since sign-off
-# measures it. SIGNOFF_FLAGS=--record writes the run's figures to
-# runs/signoff.csv, where a plain run compares them. The power reports and
-# then the own checks run beside the sign-off command, into build/power.log
-# and build/own_checks.log, which are printed after all have ended. The idle
+# Rebuild everything to GDS, then judge it with the sign-off command while the
+# hand-off views with their check, the power reports and the project's own
+# checks run beside it. A setup miss at global route goes on to detailed
+# routing here, since sign-off measures it. SIGNOFF_FLAGS=--record writes the
+# run's figures to runs/signoff.csv, where a plain run compares them. The views,
+# power and own checks write build/views.log, build/power.log and
+# build/own_checks.log, whose ends are printed after all have ended. The idle
 # power check takes the reports that make power wrote.
 SIGNOFF_FLAGS ?=
 signoff: export FLOW_ROUTE_ANYWAY = 1
-signoff: final views
+signoff: final
 	status=0; \
+	$(MAKE) --no-print-directory views > build/views.log 2>&1 & views=$$!; \
 	( $(MAKE) --no-print-directory power > build/power.log 2>&1; power=$$?; \
 	  $(MAKE) --no-print-directory own-checks CHECKS_PLACED_DB=build/flow/final.odb CHECKS_TREE_DB=build/flow/final.odb \
+	    CHECKS_FLOORPLAN_DEF=build/flow/6_final.def \
 	    CHECKS_SPEF=build/flow/6_final.spef CHECKS_POWER_DIR=$(POWER_DIR) > build/own_checks.log 2>&1 || exit 1; \
 	  exit $$power ) & checks=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	wait $$views || status=1; \
 	wait $$checks || status=1; \
+	grep -E '^views' build/views.log | tail -n 60; \
 	cat build/power.log build/own_checks.log; \
 	exit $$status

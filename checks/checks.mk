@@ -16,7 +16,10 @@ CHECKS_POWER_DB ?= $(CHECKS_PLACED_DB)
 CHECKS_SPEF ?=
 CHECKS_SPEF_ARGUMENT = $(if $(CHECKS_SPEF),--spef $(CHECKS_SPEF))
 
-CHECKS_ALL = check-reset-x check-vt-share check-utilization check-clock-skew check-scan-shift check-idle-power
+CHECKS_FLOORPLAN_DEF ?= $(basename $(CHECKS_PLACED_DB)).def
+
+CHECKS_ALL = check-reset-x check-vt-share check-utilization check-floorplan check-clock-skew check-scan-shift \
+  check-idle-power
 
 .PHONY: own-checks own-checks-tests $(CHECKS_ALL)
 
@@ -31,6 +34,10 @@ check-vt-share:
 # Outline and utilization of every stage built, under a minute
 check-utilization:
 	$(CHECKS_PYTHON) checks/utilization.py $(CHECKS_FLOORPLAN_DB)
+
+# Macros, pin plan, chains and layers of a placed or final layout, under a minute
+check-floorplan:
+	$(CHECKS_PYTHON) flow/check_floorplan.py --def $(CHECKS_FLOORPLAN_DEF) --chains $(CHECKS_CHAINS)
 
 # Loop and port register skew at SS and FF, about a minute
 check-clock-skew:

@@ -12,9 +12,10 @@ from checklib import ROOT, Tally, guarded, openroad_command, relative, run, tail
 
 CORNERS = ["SS", "FF"]
 PERIOD_PS = 1111.0
-# ACS subtree skew budget by corner, from the worst loop path of run p3_banks
-# less 20 ps of kept loop slack (plan, section Clock skew budget of the ACS loop)
-LOOP_SKEW_PS = {"SS": 38.5, "FF": 480.2}
+# ACS subtree skew budget by corner. SS is set by setup on the worst loop path of
+# run p3_banks less 20 ps kept slack, FF by hold on the shortest loop path of run
+# closure less 10 ps kept margin (plan, section Clock skew budget of the ACS loop).
+LOOP_SKEW_PS = {"SS": 38.5, "FF": 46.3}
 PORT_SHARE = 0.05
 PORT_LEAST_PS = 30.0
 STATES = 64
@@ -64,10 +65,25 @@ def main():
     parser.add_argument("database", nargs="?", default="build/flow/5_cts.odb")
     parser.add_argument("--spef", help="extracted parasitics; placement estimates without it")
     parser.add_argument("--build", default="build/checks/clock_skew")
+    parser.add_argument("--loop-budget", action="append", default=[], metavar="CORNER=PS",
+                        help="replace the loop skew budget of one corner, repeatable")
     arguments = parser.parse_args()
     os.chdir(ROOT)
 
+    # Take the loop budgets, with any replaced on the command line
+    loop_budgets = dict(LOOP_SKEW_PS)
+    replaced = {}
+    for item in arguments.loop_budget:
+        corner, _, value = item.partition("=")
+        if corner not in CORNERS or not re.fullmatch(r"\d+(\.\d+)?", value):
+            parser.error(f"--loop-budget {item}: expected CORNER=PS with CORNER one of {', '.join(CORNERS)}")
+        replaced[corner] = float(value)
+    loop_budgets.update(replaced)
+
     tally = Tally("clock_skew")
+    for corner, value in replaced.items():
+        tally.note(f"loop budget at {corner} set to {value:.1f} ps on the command line, "
+                   f"instead of {LOOP_SKEW_PS[corner]:.1f} ps")
     work = os.path.abspath(arguments.build)
     os.makedirs(work, exist_ok=True)
     if not os.path.exists(arguments.database):
@@ -107,9 +123,9 @@ def main():
             earliest = min(metrics, key=metrics.get)
             latest = max(metrics, key=metrics.get)
             spread = metrics[latest] - metrics[earliest]
-            tally.check(spread <= LOOP_SKEW_PS[corner], f"ACS metric skew at {corner}",
+            tally.check(spread <= loop_budgets[corner], f"ACS metric skew at {corner}",
                         f"{spread:.1f} ps over {len(metrics)} registers ({metrics[earliest]:.1f} to {metrics[latest]:.1f} ps, "
-                        f"latest {latest}), budget {LOOP_SKEW_PS[corner]:.1f} ps")
+                        f"latest {latest}), budget {loop_budgets[corner]:.1f} ps")
 
         # Judge each port register against the mean arrival
         ports = {name: value for name, value in arrivals.items() if classes[name] == "port"}

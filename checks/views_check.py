@@ -2,6 +2,7 @@
 # Hand-off views read back
 
 import argparse
+import concurrent.futures
 import fnmatch
 import gzip
 import hashlib
@@ -19,12 +20,20 @@ CLOCK = "clk_core"
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 EDGE_TOLERANCE_UM = 0.001
 BUDGET_TOLERANCE_PS = 0.5
+SIDES = ["early", "late"]
 
-# Judge the slack sign of a port path only where flat timing puts it more than
-# this from zero. The views carry one clock-to-output arc and no clock-path
-# derate spread, so their slacks are not expected to equal the flat ones.
-SLACK_TOLERANCE_PS = 10.0
-THREADS = 2
+# The delivered SDC of a mode and corner must time every port path as the
+# sign-off constraints do, within this.
+SDC_TOLERANCE_PS = 1.0
+
+# A port slack read through the Liberty views may differ from flat timing by
+# this much either way. Most of it is left for the inputs, whose pins the
+# views give as lumped loads, so that a top's driver reads a little slow
+# there. The derivation and the measured error are in the integration notes,
+# section Views.
+VIEW_TOLERANCE_PS = 2.0
+THREADS = 1
+SESSIONS = 3
 
 
 # Read the port table of the interface specification
@@ -51,14 +60,34 @@ def documented_ports(tally):
     return ports
 
 
-# Take the pin layers of each edge from the pin placement
-def edge_layers(tally):
-    text = open(os.path.join(ROOT, "flow", "pins.tcl")).read()
-    match = re.search(r"place_pins\s+-hor_layers\s+(\S+)\s+-ver_layers\s+(\S+)", text)
-    if not match:
-        tally.stop("pin layers", "flow/pins.tcl has no place_pins -hor_layers ... -ver_layers ...")
-    horizontal, vertical = match.groups()
-    return {"west": horizontal, "east": horizontal, "north": vertical, "south": vertical}
+# Read the pin plan: edge, layer and shape centre of every signal port
+def read_pin_plan(tally, path):
+    if not os.path.isfile(path):
+        tally.stop("pin plan", f"{relative(path)} does not exist")
+    plan = {}
+    for line in open(path):
+        line = line.strip()
+        if not line or line.startswith("#") or line.startswith("port,"):
+            continue
+        fields = line.split(",")
+        if len(fields) != 5:
+            tally.stop("pin plan", f"{relative(path)}: unparsed line '{line}'")
+        port, edge, layer, x, y = fields
+        plan[port] = {"edge": edge, "layer": layer, "x": float(x), "y": float(y)}
+    if not plan:
+        tally.stop("pin plan", f"{relative(path)} holds no pin")
+    return plan
+
+
+# Take the pin layer of each edge from the pin plan
+def edge_layers(tally, plan):
+    layers = {}
+    for entry in plan.values():
+        layers.setdefault(entry["edge"], set()).add(entry["layer"])
+    mixed = {edge: names for edge, names in layers.items() if len(names) != 1}
+    if mixed:
+        tally.stop("pin layers", f"the pin plan puts one edge on several layers: {mixed}")
+    return {edge: next(iter(names)) for edge, names in layers.items()}
 
 
 # Expand each port of the netlist's top module into bits
@@ -130,7 +159,8 @@ def shape_edge(rect, width, height):
     return edges[0] if len(edges) == 1 else "inside" if not edges else "corner"
 
 
-def check_lef(tally, path, ports, documented, layers, supply_layer):
+def check_lef(tally, path, ports, documented, plan, supply_layer):
+    layers = edge_layers(tally, plan)
     macro = parse_lef(path)
     if macro["name"] != "basecaller" or macro["size"] is None:
         tally.fail("LEF macro", f"{relative(path)} has macro {macro['name']} with size {macro['size']}")
@@ -159,11 +189,32 @@ def check_lef(tally, path, ports, documented, layers, supply_layer):
         used = {rect[0] for rect in pin["rects"]}
         if edges != {expected["edge"]}:
             wrong.append(f"{name} on {'/'.join(sorted(edges)) or 'no shape'}, expected {expected['edge']}")
-        if used != {layers[expected["edge"]]}:
-            wrong.append(f"{name} on {'/'.join(sorted(used)) or 'no layer'}, expected {layers[expected['edge']]}")
+        if used != {layers.get(expected["edge"])}:
+            wrong.append(f"{name} on {'/'.join(sorted(used)) or 'no layer'}, expected {layers.get(expected['edge'])}")
     tally.check(not wrong, "LEF pin directions, edges and layers",
                 f"{len(wrong)} wrong" + (": " + "; ".join(wrong[:6]) if wrong else
                                          f" of {len(signals)} ({width} x {height} um)"))
+
+    # Compare each signal pin's shape centre and layer with the pin plan
+    off = []
+    for name in sorted(signals):
+        entry = plan.get(name)
+        rects = signals[name]["rects"]
+        if entry is None:
+            off.append(f"{name} not in the plan")
+            continue
+        if len(rects) != 1:
+            off.append(f"{name} has {len(rects)} shapes")
+            continue
+        layer, x_low, y_low, x_high, y_high = rects[0]
+        x, y = (x_low + x_high) / 2, (y_low + y_high) / 2
+        if layer != entry["layer"] or abs(x - entry["x"]) > EDGE_TOLERANCE_UM or abs(y - entry["y"]) > EDGE_TOLERANCE_UM:
+            off.append(f"{name} at {x:.3f},{y:.3f} on {layer}, plan {entry['x']:.3f},{entry['y']:.3f} on {entry['layer']}")
+    unplaced = sorted(set(plan) - set(signals))
+    off += [f"{name} planned but not in the LEF" for name in unplaced]
+    tally.check(not off, "LEF pins on the pin plan",
+                f"{len(off)} of {len(signals)} signal pins off the plan within {EDGE_TOLERANCE_UM} um"
+                + (": " + "; ".join(off[:4]) if off else ""))
 
     # Require each supply on the top supply layer alone
     for name, use in SUPPLIES.items():
@@ -260,10 +311,9 @@ def parse_liberty(path):
             elif cell is None and len(stack) == 1:
                 library["attributes"][key] = value
             continue
-        values = re.match(r"values\s*\(\s*\"([^\"]*)\"", line)
-        if values and timing is not None and stack and stack[-1] in ("cell_rise", "cell_fall"):
-            numbers = [float(value) for value in values.group(1).split(",")]
-            timing.setdefault("numbers", []).extend(numbers)
+        if line.startswith("values") and timing is not None and stack and stack[-1] in ("cell_rise", "cell_fall"):
+            for row in re.findall(r"\"([^\"]*)\"", line):
+                timing.setdefault("numbers", []).extend(float(value) for value in row.split(","))
     return library
 
 
@@ -282,21 +332,23 @@ def kit_conditions(corner):
     return conditions
 
 
-def check_liberty(tally, path, corner, ports):
+def check_liberty(tally, path, corner, side, ports, held):
     library = parse_liberty(path)
+    label = f"Liberty {corner} {side}"
     cell = library["cells"].get("basecaller")
     if cell is None:
-        tally.fail(f"Liberty {corner}", f"{relative(path)} has no cell basecaller")
+        tally.fail(label, f"{relative(path)} has no cell basecaller")
         return None
 
     # Compare the nominal conditions with the kit's corner
     expected = kit_conditions(corner)
     found = {key: float(library["attributes"].get(key, "nan")) for key in expected}
     tally.check(bool(expected) and all(abs(found[key] - expected[key]) < 1e-6 for key in expected),
-                f"Liberty {corner} conditions",
+                f"{label} conditions",
                 f"{library['name']}: " + ", ".join(f"{key} {found[key]:g} (kit {expected[key]:g})" for key in expected))
 
-    # Require every port with its clock arcs
+    # Require every port with its clock arcs. A port that func holds by case
+    # analysis has none, because the views model func.
     wrong = []
     for name, direction in sorted(ports.items()):
         pin = cell.get(name)
@@ -310,14 +362,17 @@ def check_liberty(tally, path, corner, ports):
         if name == CLOCK:
             if not pin["clock"]:
                 wrong.append(f"{name} not marked as the clock")
+        elif name in held:
+            continue
         elif direction == "input" and not {"setup_rising", "hold_rising"} <= kinds:
             wrong.append(f"{name} without setup and hold to {CLOCK}")
         elif direction == "output" and "rising_edge" not in kinds:
             wrong.append(f"{name} without clock-to-output from {CLOCK}")
     extra = sorted(set(cell) - set(ports) - set(SUPPLIES))
     wrong += [f"{name} not in the netlist" for name in extra]
-    tally.check(not wrong, f"Liberty {corner} ports and arcs",
-                f"{len(wrong)} wrong of {len(ports)} ports" + (": " + "; ".join(wrong[:6]) if wrong else ""))
+    tally.check(not wrong, f"{label} ports and arcs",
+                f"{len(wrong)} wrong of {len(ports)} ports" + (": " + "; ".join(wrong[:6]) if wrong else
+                                                              f", {' '.join(sorted(held)) or 'no port'} held without arcs"))
 
     # Return the slowest clock-to-output, which must fall from SS to FF
     delays = [number for name, pin in cell.items() for arc in pin["timing"]
@@ -377,7 +432,7 @@ def parse_sdc(path):
     return found
 
 
-def check_sdc_budgets(tally, path, mode, ports):
+def check_sdc_budgets(tally, path, label, mode, ports):
     sdc = parse_sdc(path)
     entries = budgets(tally, mode)
     wrong = []
@@ -402,7 +457,7 @@ def check_sdc_budgets(tally, path, mode, ports):
         if direction == "output" and abs(sdc["load"].get(port, -1.0) - entry.get("load_ff", -2.0)) > 1e-6:
             wrong.append(f"{port} load {sdc['load'].get(port)}, specification {entry.get('load_ff')}")
     held = " ".join(f"{port}={value}" for port, value in sdc["case"].items())
-    tally.check(not wrong, f"SDC {mode} budgets",
+    tally.check(not wrong, f"SDC {label} budgets",
                 f"{len(wrong)} ports differ from the specification's budgets, drivers and loads"
                 + (": " + "; ".join(wrong[:6]) if wrong else f", {held or 'no port'} held"))
     return sdc
@@ -428,18 +483,26 @@ def warnings_in(lines):
     return [line for line in lines if re.match(r"\s*(Warning|Error|\[WARNING|\[ERROR)", line)]
 
 
-# Run one sta step and return its output lines, or None when it did not finish
-def sta_step(tally, work, label, env):
+# Run one session of views_check.tcl and return its output lines, or None
+# when it did not finish
+def session(tally, work, label, tool, env):
     log = os.path.join(work, f"{label}.log")
-    command = ["sta", "-no_init", "-threads", str(THREADS), "-exit", os.path.join(ROOT, "checks", "views_check.tcl")]
-    status = run(tally, command, log, 1800, f"sta {label}", env)
+    command = [tool, "-no_init", "-threads", str(THREADS), "-exit", os.path.join(ROOT, "checks", "views_check.tcl")]
+    status = run(tally, command, log, 1800, f"{tool} {label}", env)
     lines = open(log, errors="replace").readlines() if os.path.exists(log) else []
     if status != 0 or not any(line.startswith("views_done") for line in lines):
         for line in tail(log, 6):
             tally.say("  " + line.rstrip())
-        tally.fail(f"sta {label}", f"did not finish (status {status}), see {relative(log)}")
+        tally.fail(f"{tool} {label}", f"did not finish (status {status}), see {relative(log)}")
         return None
     return lines
+
+
+# Run sessions a few at a time and return their lines by label
+def sessions(tally, work, jobs):
+    with concurrent.futures.ThreadPoolExecutor(max_workers=SESSIONS) as pool:
+        futures = {label: pool.submit(session, tally, work, label, tool, env) for label, tool, env in jobs}
+        return {label: future.result() for label, future in futures.items()}
 
 
 def check_link(tally, lines, label):
@@ -472,6 +535,40 @@ def slacks(lines):
     return found
 
 
+def check_name(key):
+    return "setup" if key == "max" else "hold"
+
+
+# Pair the port slacks of two timings, or list the paths timed on one side only
+def differences(first, second):
+    pairs = []
+    lost = []
+    for key in sorted(set(first) | set(second)):
+        one, other = first.get(key), second.get(key)
+        if (one is None) != (other is None):
+            lost.append(f"{key[0]} {check_name(key[1])} {one} against {other}")
+        elif one is not None:
+            pairs.append((other - one, key, one, other))
+    return pairs, lost
+
+
+# Compare the port slacks of a delivered SDC with those of the sign-off constraints
+def compare_sdc(tally, mode, corner, delivered, signoff):
+    pairs, lost = differences(signoff, delivered)
+    if not pairs:
+        tally.fail(f"SDC {mode} {corner} against sign-off", "no port path was timed")
+        return
+    worst = max(pairs, key=lambda item: abs(item[0]))
+    off = [item for item in pairs if abs(item[0]) > SDC_TOLERANCE_PS]
+    tally.check(not off and not lost, f"SDC {mode} {corner} against sign-off",
+                f"{len(pairs)} port paths, {len(off)} differ by more than {SDC_TOLERANCE_PS:g} ps, "
+                f"{len(lost)} timed on one side only; largest {worst[0]:+.2f} ps at {worst[1][0]} "
+                f"{check_name(worst[1][1])} (sign-off {worst[2]:+.1f}, delivered {worst[3]:+.1f})"
+                + (": " + "; ".join([f"{item[1][0]} {check_name(item[1][1])} sign-off {item[2]:+.1f}, "
+                                     f"delivered {item[3]:+.1f}" for item in off[:4]] + lost[:4])
+                   if off or lost else ""))
+
+
 # Write the wrapper that instantiates the block's Liberty cell alone
 def write_wrapper(path, netlist):
     names = []
@@ -492,9 +589,10 @@ def write_wrapper(path, netlist):
         handle.write("endmodule\n")
 
 
-# Write the wrapper's constraints: the specification's clock, drivers, loads
-# and budgets. The budgets count from the reference register's clock
-# arrival, which the flat run measured, so they are moved by it here.
+# Write the wrapper's constraints: the specification's clock, drivers, loads,
+# budgets and OCV. The budgets count from the reference register's clock
+# arrival, which the flat run measured, so they are moved by it here. The
+# views already carry the block's OCV, so the block's own cell is not derated.
 def write_constraints(tally, path, ports, sdc, late, early):
     clock = clock_of("func")
     entries = budgets(tally, "func")
@@ -502,7 +600,13 @@ def write_constraints(tally, path, ports, sdc, late, early):
     lines = [f"create_clock -name {CLOCK} -period {1000.0 * clock['period_ns']:g} [get_ports {CLOCK}]",
              f"set_clock_uncertainty -setup {setup:g} [get_clocks {CLOCK}]",
              f"set_clock_uncertainty -hold {hold:g} [get_clocks {CLOCK}]",
-             f"set_propagated_clock [get_clocks {CLOCK}]"]
+             f"set_propagated_clock [get_clocks {CLOCK}]",
+             "set_timing_derate -early -cell_delay 0.95",
+             "set_timing_derate -late -cell_delay 1.05",
+             "set_timing_derate -early -net_delay 0.95",
+             "set_timing_derate -late -net_delay 1.05",
+             "set_timing_derate -early -cell_delay 1.0 [get_lib_cells */basecaller]",
+             "set_timing_derate -late -cell_delay 1.0 [get_lib_cells */basecaller]"]
     for port, value in sdc["case"].items():
         lines.append(f"set_case_analysis {value} [get_ports {{{port}}}]")
     for port, direction in sorted(ports.items()):
@@ -527,61 +631,61 @@ def write_constraints(tally, path, ports, sdc, late, early):
         handle.write("\n".join(lines) + "\n")
 
 
-# Compare the port slacks of the Liberty view with flat timing at one corner
-def compare_slacks(tally, corner, flat, model):
-    differences = []
-    flipped = []
-    lost = []
-    for key, value in sorted(flat.items()):
-        other = model.get(key)
-        if (value is None) != (other is None):
-            lost.append(f"{key[0]} {key[1]} flat {value}, view {other}")
-            continue
-        if value is None:
-            continue
-        differences.append((other - value, key, value, other))
-        if abs(value) > SLACK_TOLERANCE_PS and (value < 0) != (other < 0):
-            flipped.append(f"{key[0]} {'setup' if key[1] == 'max' else 'hold'} flat {value:+.1f} ps, view {other:+.1f} ps")
-    lost += [f"{key[0]} {key[1]} only in the view" for key in model if key not in flat]
-    if not differences:
-        tally.fail(f"port budgets at {corner}", "no port path was timed")
+# Compare the port slacks through the Liberty views with flat timing at one
+# corner, and print the range of each check
+def compare_views(tally, corner, flat, model):
+    pairs, lost = differences(flat, model)
+    if not pairs:
+        tally.fail(f"views against flat timing at {corner}", "no port path was timed")
         return None
-    worst = max(differences, key=lambda item: abs(item[0]))
-    setup = [item for item in differences if item[1][1] == "max"]
-    hold = [item for item in differences if item[1][1] == "min"]
-    tally.check(not flipped and not lost, f"port budgets at {corner}",
-                f"{len(differences)} port paths, {len(flipped)} with another slack sign beyond "
-                f"{SLACK_TOLERANCE_PS:g} ps of zero, {len(lost)} timed on one side only; "
-                f"worst difference {worst[0]:+.1f} ps at {worst[1][0]} {'setup' if worst[1][1] == 'max' else 'hold'} "
-                f"(flat {worst[2]:+.1f}, view {worst[3]:+.1f})"
-                + (": " + "; ".join((flipped + lost)[:4]) if flipped or lost else ""))
-    for label, items in (("setup", setup), ("hold", hold)):
+    optimistic = [item for item in pairs if item[0] > VIEW_TOLERANCE_PS]
+    pessimistic = [item for item in pairs if item[0] < -VIEW_TOLERANCE_PS]
+    worst = max(pairs, key=lambda item: abs(item[0]))
+    listed = [f"{item[1][0]} {check_name(item[1][1])} flat {item[2]:+.1f}, view {item[3]:+.1f}"
+              for item in sorted(optimistic + pessimistic, key=lambda item: -abs(item[0]))[:4]] + lost[:4]
+    tally.check(not optimistic and not pessimistic and not lost, f"views against flat timing at {corner}",
+                f"{len(pairs)} port paths, {len(optimistic)} optimistic and {len(pessimistic)} pessimistic beyond "
+                f"{VIEW_TOLERANCE_PS:g} ps, {len(lost)} timed on one side only"
+                + (": " + "; ".join(listed) if listed else ""))
+    ranges = {}
+    for key in ("max", "min"):
+        items = [item for item in pairs if item[1][1] == key]
         if items:
             low = min(items, key=lambda item: item[0])
             high = max(items, key=lambda item: item[0])
-            least = min(items, key=lambda item: item[2])
-            tally.say(f"{corner} {label}: view minus flat {low[0]:+.1f} to {high[0]:+.1f} ps; "
-                      f"least flat slack {least[2]:+.1f} ps at {least[1][0]} (view {least[3]:+.1f})")
-    return worst[0]
+            far = max(items, key=lambda item: abs(item[0]))
+            ranges[check_name(key)] = (low[0], high[0])
+            tally.say(f"{corner} {check_name(key)}: view minus flat {low[0]:+.2f} to {high[0]:+.2f} ps over "
+                      f"{len(items)} ports; farthest {far[0]:+.2f} ps at {far[1][0]} "
+                      f"(flat {far[2]:+.1f}, view {far[3]:+.1f})")
+    return ranges
 
 
 def main():
     parser = argparse.ArgumentParser(description="Read the hand-off views back as an integrator would")
     parser.add_argument("views", nargs="?", default="build/flow/views")
     parser.add_argument("--build", default="build/checks/views")
+    parser.add_argument("--pin-plan", default=os.path.join(ROOT, "flow", "pins.csv"))
+    parser.add_argument("--corners", default=",".join(CORNERS),
+                        help="corners to time, comma-separated, or none to judge the files alone")
     arguments = parser.parse_args()
+    timed = [] if arguments.corners == "none" else arguments.corners.split(",")
+    if not set(timed) <= set(CORNERS):
+        parser.error(f"--corners takes some of {','.join(CORNERS)} or none")
+    pin_plan = os.path.abspath(arguments.pin_plan)
     os.chdir(ROOT)
 
     tally = Tally("views_check")
     views = os.path.abspath(arguments.views)
     work = os.path.abspath(arguments.build)
     os.makedirs(work, exist_ok=True)
-    tally.say(f"views in {views}")
+    tally.say(f"views in {views}, pin plan {relative(pin_plan)}, timed at {' '.join(timed) or 'no corner'}")
 
     # Require every view
     files = ["basecaller.gds", "basecaller.lef", "basecaller.v"] + \
-        [f"basecaller_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")] + \
-        [f"basecaller_{mode}.sdc" for mode in MODES]
+        [f"basecaller_{corner}.spef" for corner in CORNERS] + \
+        [f"basecaller_{corner}_{side}.lib" for corner in CORNERS for side in SIDES] + \
+        [f"basecaller_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
     absent = [name for name in files if not os.path.isfile(os.path.join(views, name))
               or os.path.getsize(os.path.join(views, name)) == 0]
     tally.check(not absent, "views present", f"{len(files) - len(absent)} of {len(files)}"
@@ -604,22 +708,37 @@ def main():
     # Judge the LEF against the netlist and the pin plan
     with open(os.path.join(ROOT, "signoff", "basecaller.limits.toml"), "rb") as handle:
         supply_layer = tomllib.load(handle)["routing"]["top_supply_layer"]
+    plan = read_pin_plan(tally, pin_plan)
     size = None
     if "basecaller.lef" not in absent:
-        size = check_lef(tally, os.path.join(views, "basecaller.lef"), ports, documented, edge_layers(tally), supply_layer)
+        size = check_lef(tally, os.path.join(views, "basecaller.lef"), ports, documented, plan, supply_layer)
     if "basecaller.gds" not in absent:
         check_gds(tally, os.path.join(views, "basecaller.gds"), size, work)
+
+    # Compare the SDC of each mode and corner with the specification's budgets
+    sdcs = {}
+    for mode in MODES:
+        for corner in CORNERS:
+            if f"basecaller_{mode}_{corner}.sdc" not in absent:
+                sdcs[mode, corner] = check_sdc_budgets(tally, os.path.join(views, f"basecaller_{mode}_{corner}.sdc"),
+                                                       f"{mode} {corner}", mode, ports)
+    held = set(sdcs[("func", "SS")]["case"]) if ("func", "SS") in sdcs else set()
 
     # Judge each Liberty view and the order of its corners
     slowest = {}
     for corner in CORNERS:
-        if f"basecaller_{corner}.lib" not in absent:
-            slowest[corner] = check_liberty(tally, os.path.join(views, f"basecaller_{corner}.lib"), corner, ports)
-    if len(slowest) == len(CORNERS) and all(slowest.values()):
-        tally.check(slowest["SS"] > slowest["TT"] > slowest["FF"], "Liberty corners",
-                    "slowest clock-to-output " + ", ".join(f"{corner} {slowest[corner]:.1f} ps" for corner in CORNERS))
-    else:
-        tally.fail("Liberty corners", "a view has no clock-to-output arc")
+        for side in SIDES:
+            if f"basecaller_{corner}_{side}.lib" not in absent:
+                slowest[corner, side] = check_liberty(tally, os.path.join(views, f"basecaller_{corner}_{side}.lib"),
+                                                      corner, side, ports, held)
+    for side in SIDES:
+        found = [slowest.get((corner, side)) for corner in CORNERS]
+        if all(found):
+            tally.check(found[0] > found[1] > found[2], f"Liberty {side} corners",
+                        "slowest clock-to-output " + ", ".join(f"{corner} {value:.1f} ps"
+                                                               for corner, value in zip(CORNERS, found)))
+        else:
+            tally.fail(f"Liberty {side} corners", "a view has no clock-to-output arc")
 
     # Note whether the parasitics differ by corner
     digests = {}
@@ -638,53 +757,79 @@ def main():
     else:
         tally.note(f"the SPEF differs between corners ({len(set(digests.values()))} different files)")
 
-    # Compare the SDC of each mode with the specification's budgets
-    sdcs = {}
+    # Time the ports flat with each delivered SDC and with the sign-off
+    # constraints, on the delivered netlist and SPEF
+    jobs = []
     for mode in MODES:
-        if f"basecaller_{mode}.sdc" not in absent:
-            sdcs[mode] = check_sdc_budgets(tally, os.path.join(views, f"basecaller_{mode}.sdc"), mode, ports)
-    if "func" not in sdcs or len(sdcs["func"]["reference"]) != 1:
-        tally.stop("SDC func reference", "the func SDC does not count its budgets from one reference register")
-    reference = next(iter(sdcs["func"]["reference"]))
-    base_env = {"VIEWS_DIR": views, "VIEWS_REFERENCE": reference}
+        for corner in timed:
+            if (mode, corner) not in sdcs:
+                continue
+            references = sdcs[mode, corner]["reference"]
+            if len(references) != 1:
+                tally.fail(f"SDC {mode} {corner} reference",
+                           f"the budgets count from {len(references)} reference registers, not one")
+                continue
+            base = {"VIEWS_DIR": views, "VIEWS_STEP": "flat", "VIEWS_CORNER": corner, "VIEWS_MODE": mode}
+            jobs.append((f"delivered_{mode}_{corner}", "openroad",
+                         dict(base, VIEWS_SDC="delivered", VIEWS_REFERENCE=next(iter(references)))))
+            jobs.append((f"signoff_{mode}_{corner}", "openroad", dict(base, VIEWS_SDC="signoff")))
+    flat = sessions(tally, work, jobs)
+    for mode in MODES:
+        for corner in timed:
+            delivered = flat.get(f"delivered_{mode}_{corner}")
+            signoff = flat.get(f"signoff_{mode}_{corner}")
+            for label, lines in (("delivered", delivered), ("sign-off", signoff)):
+                if lines is None:
+                    continue
+                if mode == "func" and label == "delivered":
+                    check_link(tally, lines, corner)
+                    check_quiet(tally, lines, "spef", f"SPEF {corner} reads")
+                check_quiet(tally, lines, "sdc", f"SDC {mode} {corner} {label} reads")
+            if delivered is None or signoff is None:
+                if (mode, corner) in sdcs:
+                    tally.fail(f"SDC {mode} {corner} against sign-off", "a flat session did not finish")
+                continue
+            chosen = [line.split()[1] for line in signoff if line.startswith("views_chosen")]
+            tally.say(f"{mode} {corner}: delivered budgets count from {next(iter(sdcs[mode, corner]['reference']))}, "
+                      f"sign-off chose {' '.join(chosen) or 'nothing'}")
+            compare_sdc(tally, mode, corner, slacks(delivered), slacks(signoff))
 
-    # Read the shift SDC on the linked netlist
-    if "shift" in sdcs:
-        lines = sta_step(tally, work, "sdc_shift", dict(base_env, VIEWS_STEP="sdc", VIEWS_CORNER="SS", VIEWS_MODE="shift"))
-        if lines is not None:
-            check_quiet(tally, lines, "sdc_shift", "SDC shift reads")
-
-    # Time flat and through the Liberty view at each corner
+    # Time the ports through the early and late views in a wrapper
     wrapper = os.path.join(work, "wrapper.v")
     write_wrapper(wrapper, os.path.join(views, "basecaller.v"))
-    worst = {}
-    for corner in CORNERS:
-        lines = sta_step(tally, work, f"flat_{corner}", dict(base_env, VIEWS_STEP="flat", VIEWS_CORNER=corner))
+    jobs = []
+    for corner in timed:
+        lines = flat.get(f"delivered_func_{corner}")
         if lines is None:
+            tally.fail(f"views against flat timing at {corner}", "no flat timing with the func SDC")
             continue
-        check_link(tally, lines, corner)
-        check_quiet(tally, lines, "spef", f"SPEF {corner} reads")
-        check_quiet(tally, lines, "sdc_func", f"SDC func reads at {corner}")
         arrivals = [line.split() for line in lines if line.startswith("views_reference")]
         if not arrivals:
             tally.fail(f"reference arrival at {corner}", "not printed")
             continue
         late, early = float(arrivals[0][1]), float(arrivals[0][2])
-        tally.say(f"{corner}: budgets count from {reference}, clock at {late:.1f} ps late, {early:.1f} ps early")
+        tally.say(f"{corner}: budgets count from {arrivals[0][3]}, clock at {late:.1f} ps late, {early:.1f} ps early")
         constraints = os.path.join(work, f"wrapper_{corner}.sdc")
-        write_constraints(tally, constraints, ports, sdcs["func"], late, early)
-        model = sta_step(tally, work, f"model_{corner}", dict(base_env, VIEWS_STEP="model", VIEWS_CORNER=corner,
-                                                              VIEWS_WRAPPER=wrapper, VIEWS_CONSTRAINTS=constraints))
+        write_constraints(tally, constraints, ports, sdcs["func", corner], late, early)
+        jobs.append((f"model_{corner}", "sta", {"VIEWS_DIR": views, "VIEWS_STEP": "model", "VIEWS_CORNER": corner,
+                                                "VIEWS_WRAPPER": wrapper, "VIEWS_CONSTRAINTS": constraints}))
+    models = sessions(tally, work, jobs)
+    ranges = {}
+    for corner in timed:
+        model = models.get(f"model_{corner}")
         if model is None:
             continue
-        check_quiet(tally, model, "liberty", f"Liberty {corner} reads")
+        check_quiet(tally, model, "liberty", f"Liberty {corner} early and late read")
         check_quiet(tally, model, "link", f"wrapper links at {corner}")
-        worst[corner] = compare_slacks(tally, corner, slacks(lines), slacks(model))
-    if worst:
-        corner = max((corner for corner in worst if worst[corner] is not None), key=lambda name: abs(worst[name]), default=None)
-        if corner:
-            tally.say(f"worst difference of the Liberty views from flat timing: {worst[corner]:+.1f} ps at {corner}, "
-                      f"sign tolerance {SLACK_TOLERANCE_PS:g} ps")
+        driver = [line.split() for line in model if line.startswith("views_clock_port")]
+        if driver:
+            tally.say(f"{corner}: the driver adds {float(driver[0][1]):.2f} ps late and {float(driver[0][2]):.2f} ps "
+                      f"early at the view's clk_core, slew {float(driver[0][3]):.2f} ps")
+        ranges[corner] = compare_views(tally, corner, slacks(flat[f"delivered_func_{corner}"]), slacks(model))
+    for check in ("setup", "hold"):
+        found = [f"{corner} {ranges[corner][check][0]:+.2f} to {ranges[corner][check][1]:+.2f}"
+                 for corner in timed if ranges.get(corner) and check in ranges[corner]]
+        tally.say(f"{check}, view minus flat (ps): {', '.join(found) or 'not timed'}; tolerance {VIEW_TOLERANCE_PS:g} ps")
     tally.finish()
 
 

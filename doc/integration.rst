@@ -28,287 +28,94 @@ Outline and ports
 -----------------
 
 The outline is 5,012 sites wide and 630 rows high. The core is inset by four
-rows (1.080 um) on every side, and no cell of the block lies outside it. The
-signal pins sit at the die edge as shapes of 0.084 x 0.024 um on M4 (west and
-east) and 0.024 x 0.084 um on M5 (north and south), every one on a grid of
-0.096 um along its edge. Placement moved the pins toward their logic, so the
-bits of a bus are not in index order. The LEF view and the final database
-place every pin at the same point.
+rows (1.080 um) on every side, and no cell of the block lies outside it.
 
-.. list-table:: Ports by edge, run closure
+Every signal pin has a fixed place from the pin plan, the same in every run,
+so you can design the detector's east edge and the top's routes against it.
+The pins sit at the die edge as shapes of 0.084 x 0.024 um on M4 (west and
+east) and 0.024 x 0.084 um on M5 (north and south), each reaching 0.084 um
+into the block. The table gives every pin's centre. Within a group the pins
+follow the order given, one pitch apart, so the n-th pin of a group lies at
+the first position plus n pitches. The plan derives the positions (section
+Ports of the plan). The floorplan check holds the placed and the final layout
+to the plan, and the views check holds the LEF view to it.
+
+.. list-table:: Pin plan
    :header-rows: 1
-   :widths: 9 38 7 8 24 14
+   :widths: 8 36 7 21 9 19
 
    * - Edge
-     - Ports
+     - Pins, in order
      - Layer
-     - Pins
-     - Span along the edge (um)
+     - First pin centre (um)
      - Pitch (um)
+     - Last pin centre (um)
    * - West
-     - ``rec_valid``, ``rec_ready``, ``rec_data[63:0]``, ``clk_core``,
-       ``rst_n``
+     - ``rec_data[0]`` to ``rec_data[31]``
      - M4
-     - 68
-     - y 77.004 to 90.828
-     - 0.096, 77 slots left empty
+     - x 0.042, y 78.828
+     - 0.192
+     - y 84.780
+   * - West
+     - ``rec_valid``, ``rec_ready``
+     - M4
+     - x 0.042, y 84.972
+     - 0.192
+     - y 85.164
+   * - West
+     - ``rec_data[32]`` to ``rec_data[63]``
+     - M4
+     - x 0.042, y 85.356
+     - 0.192
+     - y 91.308
    * - East
-     - ``call_valid``, ``call_ready``, ``call_data[31:0]``
+     - ``call_data[0]`` to ``call_data[15]``
      - M4
-     - 34
-     - y 87.180 to 90.348
-     - 0.096, no gap
-   * - North
-     - ``scan_in[0]`` at x 21.516, then ``scan_en``, ``scan_in[1]``,
-       ``[2]``, ``[5]``, ``[6]``, ``[4]``, ``[3]``, ``[7]``
-     - M5
-     - 9
-     - x 21.516 to 59.916, the last eight from x 59.244
-     - 0.096
-   * - South
-     - ``scan_out[0]`` at x 30.732, then ``scan_out[1]``, ``[7]``, ``[6]``,
-       ``[5]``, ``[4]``, ``[3]``, ``[2]``
-     - M5
-     - 8
-     - x 30.732 to 59.916, the last seven from x 59.340
-     - 0.096
-
-The west and east pins are listed below from south to north, by the y of the
-pin's centre. Each pin reaches 0.084 um into the block from its edge.
-
-.. list-table:: West pins, run closure
-   :header-rows: 1
-   :widths: 10 15 10 15 10 15 10 15
-
-   * - y (um)
-     - Pin
-     - y (um)
-     - Pin
-     - y (um)
-     - Pin
-     - y (um)
-     - Pin
-   * - 77.004
-     - ``rec_data[3]``
-     - 82.380
-     - ``rec_data[21]``
-     - 85.164
+     - x 270.606, y 88.092
+     - 0.192
+     - y 90.972
+   * - East
+     - ``call_valid``, ``call_ready``
+     - M4
+     - x 270.606, y 91.164
+     - 0.192
+     - y 91.356
+   * - East
+     - ``call_data[16]`` to ``call_data[31]``
+     - M4
+     - x 270.606, y 91.548
+     - 0.192
+     - y 94.428
+   * - East
      - ``rst_n``
-     - 87.084
-     - ``rec_data[44]``
-   * - 77.580
-     - ``rec_data[5]``
-     - 82.668
-     - ``rec_data[10]``
-     - 85.260
-     - ``rec_data[49]``
-     - 87.660
-     - ``rec_data[38]``
-   * - 77.676
-     - ``rec_data[27]``
-     - 82.764
-     - ``rec_data[22]``
-     - 85.356
-     - ``rec_data[25]``
-     - 87.756
-     - ``rec_data[41]``
-   * - 77.772
-     - ``rec_data[29]``
-     - 82.860
-     - ``rec_data[13]``
-     - 85.452
-     - ``rec_data[53]``
-     - 87.948
-     - ``rec_data[51]``
-   * - 78.444
-     - ``rec_data[9]``
-     - 82.956
-     - ``rec_data[8]``
-     - 85.548
-     - ``rec_data[28]``
-     - 88.140
-     - ``rec_data[42]``
-   * - 78.732
-     - ``rec_data[4]``
-     - 83.340
-     - ``rec_data[62]``
-     - 85.644
-     - ``rec_data[31]``
-     - 88.236
-     - ``rec_data[37]``
-   * - 79.116
-     - ``rec_data[15]``
-     - 83.820
-     - ``rec_data[18]``
-     - 85.740
-     - ``rec_ready``
-     - 88.716
-     - ``rec_data[39]``
-   * - 79.692
-     - ``rec_data[23]``
-     - 83.916
-     - ``rec_data[6]``
-     - 85.836
-     - ``rec_data[43]``
-     - 88.812
-     - ``rec_data[40]``
-   * - 80.076
-     - ``rec_data[16]``
-     - 84.012
-     - ``rec_data[26]``
-     - 85.932
-     - ``rec_valid``
-     - 88.908
-     - ``rec_data[36]``
-   * - 80.364
-     - ``rec_data[14]``
-     - 84.108
-     - ``rec_data[7]``
-     - 86.028
-     - ``rec_data[32]``
-     - 89.484
-     - ``rec_data[56]``
-   * - 80.460
-     - ``rec_data[30]``
-     - 84.204
-     - ``rec_data[55]``
-     - 86.124
-     - ``rec_data[46]``
-     - 90.060
-     - ``rec_data[35]``
-   * - 81.036
-     - ``rec_data[11]``
-     - 84.396
-     - ``rec_data[0]``
-     - 86.220
-     - ``rec_data[47]``
-     - 90.252
-     - ``rec_data[61]``
-   * - 81.132
-     - ``rec_data[54]``
-     - 84.492
-     - ``rec_data[20]``
-     - 86.412
-     - ``rec_data[33]``
-     - 90.444
-     - ``rec_data[34]``
-   * - 81.420
-     - ``rec_data[19]``
-     - 84.588
-     - ``rec_data[1]``
-     - 86.604
-     - ``clk_core``
-     - 90.540
-     - ``rec_data[59]``
-   * - 81.708
-     - ``rec_data[24]``
-     - 84.684
-     - ``rec_data[12]``
-     - 86.796
-     - ``rec_data[50]``
-     - 90.636
-     - ``rec_data[58]``
-   * - 81.900
-     - ``rec_data[2]``
-     - 84.972
-     - ``rec_data[48]``
-     - 86.892
-     - ``rec_data[52]``
-     - 90.732
-     - ``rec_data[57]``
-   * - 82.188
-     - ``rec_data[63]``
-     - 85.068
-     - ``rec_data[17]``
-     - 86.988
-     - ``rec_data[45]``
-     - 90.828
-     - ``rec_data[60]``
+     - M4
+     - x 270.606, y 96.348
+     -
+     -
+   * - North
+     - ``clk_core``, ``scan_en``
+     - M5
+     - x 135.324, y 170.058
+     - 1.920
+     - x 137.244
+   * - North
+     - ``scan_in[0]`` to ``scan_in[7]``
+     - M5
+     - x 21.996, 43.116, 64.236, 85.356, 106.476, 127.596, 148.716,
+       169.788 at y 170.058
+     -
+     -
+   * - South
+     - ``scan_out[0]`` to ``scan_out[7]``
+     - M5
+     - the x of the scan inputs, at y 0.042
+     -
+     -
 
-.. list-table:: East pins, run closure
-   :header-rows: 1
-   :widths: 10 15 10 15 10 15 10 15
-
-   * - y (um)
-     - Pin
-     - y (um)
-     - Pin
-     - y (um)
-     - Pin
-     - y (um)
-     - Pin
-   * - 87.180
-     - ``call_data[31]``
-     - 88.044
-     - ``call_data[26]``
-     - 88.908
-     - ``call_data[14]``
-     - 89.772
-     - ``call_data[11]``
-   * - 87.276
-     - ``call_data[1]``
-     - 88.140
-     - ``call_data[4]``
-     - 89.004
-     - ``call_data[18]``
-     - 89.868
-     - ``call_data[17]``
-   * - 87.372
-     - ``call_data[6]``
-     - 88.236
-     - ``call_data[20]``
-     - 89.100
-     - ``call_data[30]``
-     - 89.964
-     - ``call_data[28]``
-   * - 87.468
-     - ``call_ready``
-     - 88.332
-     - ``call_data[16]``
-     - 89.196
-     - ``call_data[21]``
-     - 90.060
-     - ``call_valid``
-   * - 87.564
-     - ``call_data[15]``
-     - 88.428
-     - ``call_data[5]``
-     - 89.292
-     - ``call_data[24]``
-     - 90.156
-     - ``call_data[19]``
-   * - 87.660
-     - ``call_data[27]``
-     - 88.524
-     - ``call_data[10]``
-     - 89.388
-     - ``call_data[22]``
-     - 90.252
-     - ``call_data[7]``
-   * - 87.756
-     - ``call_data[12]``
-     - 88.620
-     - ``call_data[23]``
-     - 89.484
-     - ``call_data[13]``
-     - 90.348
-     - ``call_data[0]``
-   * - 87.852
-     - ``call_data[29]``
-     - 88.716
-     - ``call_data[25]``
-     - 89.580
-     - ``call_data[3]``
-     -
-     -
-   * - 87.948
-     - ``call_data[8]``
-     - 88.812
-     - ``call_data[2]``
-     - 89.676
-     - ``call_data[9]``
-     -
-     -
+The pulse detector abuts the west edge, which carries the record interface
+alone. The clock enters from the north and the reset from the east, so the
+top reaches both with the detector flush against the block and no
+feedthrough in the detector.
 
 Abutment with the pulse detector
 --------------------------------
@@ -333,11 +140,8 @@ cycle, counted from the block's mean register clock arrival (see Clock):
      - The wire from the pin and the detector's setup
 
 For direct abutment, the detector's east-edge pins must sit on M4 at exactly
-the y positions of the table of west pins. Note that ``clk_core`` (y 86.604)
-and ``rst_n`` (y 85.164) sit among the record pins. With the detector flush
-against the block, they must reach the block through the detector as
-feedthroughs. Otherwise you must leave a channel between the two blocks for
-the top router, and its wire delay then comes out of the budgets above.
+the y positions of the west pins in the pin plan. Nothing else uses the west
+edge, so the detector can sit flush against the block without feedthroughs.
 
 Orientation
 -----------
@@ -350,12 +154,12 @@ budgets do not depend on the orientation.
 
 .. list-table:: Port edges in each orientation
    :header-rows: 1
-   :widths: 12 22 14 22 14 16
+   :widths: 12 14 18 26 14 16
 
    * - Orientation
-     - Records, clock, reset
-     - Calls
-     - ``scan_en``, ``scan_in``
+     - Records
+     - Calls, ``rst_n``
+     - ``clk_core``, ``scan_en``, ``scan_in``
      - ``scan_out``
      - Detector
    * - R0
@@ -383,14 +187,16 @@ budgets do not depend on the orientation.
      - north
      - east
 
-A copy mirrored about the Y axis (MY, or R180) has its record, clock and reset
-pins on the east edge at the same y, and its call pins on the west edge. Its
-detector must then abut the east edge, its clock and reset come in from the
-east, and its calls leave westward toward the read buffer. Every x coordinate
-of the block becomes 270.648 - x, which moves the M9 supply straps too (see
-Power). A copy mirrored about the X axis (MX, or R180) swaps the scan ports
-between north and south, and every y becomes 170.100 - y, so the west pins
-span y 79.272 to 93.096 and the east pins y 79.752 to 82.920.
+A copy mirrored about the Y axis (MY, or R180) has its record pins on the
+east edge at the same y, and its call and reset pins on the west edge. Its
+detector must then abut the east edge, and its calls leave westward toward
+the read buffer. Every x coordinate of the block becomes 270.648 - x. The
+clock pin stays at x 135.324, on the centre line, while the M9 supply straps
+move (see Power). A
+copy mirrored about the X axis (MX, or R180) has its clock and scan inputs on
+the south edge and its scan outputs on the north edge, and every y becomes
+170.100 - y, so the record pins span y 78.792 to 91.272, in reverse order,
+and the call pins y 75.672 to 82.008 with ``rst_n`` at y 73.752.
 
 Choose the orientation of each quadrant from the side of its detector:
 

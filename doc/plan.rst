@@ -896,38 +896,90 @@ place_select_w11 in estimation mode found no overflow.
 Ports
 ~~~~~
 
-The pins are placed by edge at the floorplan and placed again after global
-placement, which moves them toward their logic inside the same ranges.
+Every signal pin has a fixed edge, layer and position, so that the pulse
+detector can abut the west edge with its own pins on the same tracks and the
+top can route to pins that never move. The floorplan script places each pin
+from the pin plan and fixes it before placement, and no later stage moves it.
+The plan is written by a script from the die size, the macro sizes and the
+kit's tracks, and the floorplan check holds the placed and the final layout
+to it. Pins lie on M4 at the west and east edges and on M5 at the north and
+south edges, as shapes of 0.084 by 0.024 um that reach into the block from
+the die edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 42 36 12
+   :widths: 10 40 50
 
    * - Edge
-     - Ports
-     - Range (um)
-     - Layer
+     - Ports, in order along the edge
+     - Position and reason
    * - West
-     - ``rec_valid``, ``rec_ready``, ``rec_data[63:0]``, ``clk_core``,
-       ``rst_n``
-     - y 45.10 to 124.48, between the table macros
-     - M4
+     - ``rec_data[0]`` to ``[31]``, ``rec_valid``, ``rec_ready``,
+       ``rec_data[32]`` to ``[63]``, from south to north
+     - Every fourth M4 track (0.192 um), 66 pins over 12.48 um centred on
+       the die's mid-height, y 78.828 to 91.308. The ingress registers sit
+       behind the middle of the west edge, between the emission tables,
+       whose halos end at y 45.10 and 125.01. The handshake sits at the
+       middle of the bus.
    * - East
-     - ``call_valid``, ``call_ready``, ``call_data[31:0]``
-     - y 87.10 to 168.48, north of survivor bank 1
-     - M4
+     - ``call_data[0]`` to ``[15]``, ``call_valid``, ``call_ready``,
+       ``call_data[16]`` to ``[31]``, from south to north
+     - Every fourth M4 track, 34 pins from y 88.092 to 94.428, starting 1 um
+       above the halo of survivor bank 1, next to the traceback's call
+       queue and the egress
+   * - East
+     - ``rst_n``
+     - 40 M4 tracks (1.92 um) above ``call_data[31]``, at y 96.348, next to
+       the AND of ``call_valid``
    * - North
-     - ``scan_en``, ``scan_in[7:0]``
-     - x 11.44 to 62.09, over the west logic and bank 2
-     - M5
+     - ``clk_core``, ``scan_en``, ``scan_in[0]`` to ``[7]``, from west to
+       east
+     - ``clk_core`` at x 135.324, the die's centre line, and ``scan_en`` 40
+       M5 tracks (1.92 um) east of it. Scan inputs at the centres of eight
+       equal columns of the span that both the north and south edges leave
+       free, x 11.44 to 180.37, between the emission tables and metric banks
+       0 and 1
    * - South
-     - ``scan_out[7:0]``
-     - x 11.44 to 62.09
-     - M5
+     - ``scan_out[0]`` to ``[7]``, from west to east
+     - Below the scan inputs, at the same x
 
-Each range keeps 2 um from the macros that bound it. In run place_select_w11
-the west pins landed between y 80.0 and 96.6 and the east pins between y 87.4
-and 92.9.
+The pulse detector abuts the west edge, so nothing but records crosses it.
+The clock comes from the north and the reset from the east, where the top
+reaches them with the detector flush against the block. The middle of the
+north edge is the point on the edge closest to all registers, about 305 um
+from the farthest, against 355 um from the middle of the west edge. The clock
+gates stand 15 um from the port (section Clock gating), so a unit's
+insertion delay grows with its distance from the port. From the middle, the
+ingress registers, 135 um away, are clocked after the ACS array, 73 um away,
+and in run pins_east the ``a_pulse`` broadcast from the ingress into the
+array (970 ps of data through six BUFx16f) was the worst path after the tree,
+-12.7 ps at SS, with the ingress registers clocked 108 ps after their
+captures. With the port at the west end of the north edge, 1 um east of the
+north emission table's halo (run pin_plan_nw), the gates sat at the north-west
+corner and the traceback gate's enable, whose path runs from the egress
+through the traceback and the ingress back to the gate, was left at
+-56.6 ps by the tree stage's repair. Moving only the port of that placement
+to x 90 and x 110 left the same -56.7 and -56.1 ps, so the enable path
+depends on where placement puts that logic more than on the port. The middle
+is kept, because its one miss after the tree is a datapath that the later
+repairs can buffer, while the gate enable is a single endpoint with a fixed
+early clock.
+
+Both ``rec_ready`` and ``call_valid`` are ANDed with the raw ``rst_n``.
+Placement puts the egress registers near the middle of the die, about 130 um
+from the east edge, and the AND of ``call_valid`` beside ``valid_q``, so the
+reset path to ``call_valid`` runs to the middle and back to the east edge
+wherever its pin stands on the north or east edge. At placement in SS, the
+path kept 6.8 ps of its 288 ps with the reset pin at the middle of the north
+edge (run pins_north) and 10.0 ps with it on the east edge beside
+``call_valid`` (run pins_east), and the path to ``rec_ready`` has 110 ps more
+budget. The east edge is kept, which also leaves the north edge to the clock
+and the scan inputs.
+
+The scan chains are columns of equal flop count from west to east (section
+Scan), so each scan pin stands near its own column, except that
+chains 6 and 7 lie mostly beside and below the metric and survivor banks
+and get the two easternmost free places.
 
 Power grid
 ----------
@@ -1099,13 +1151,16 @@ built, so they include no skew.
      - at least +21.2
    * - ``rst_n`` input delay
      - 180
-     - The raw ``rst_n`` reaches ``call_valid`` across the die, about 300 um,
-       which leaves 1,111 - 33 - 610 = 468 for the input delay and the route.
-       The repeated wire takes about 0.7 ps/um at SS with the late derate,
-       210, and the buffers and the AND about 40 (estimates), which leaves
-       218. 180 is set, so that routing and the tree have 38. The
-       ``rec_ready`` path then has 398 and ``rst_q`` 898 less its setup.
-     - +21.2 (to ``call_valid``)
+     - The AND of ``call_valid`` stands by the egress registers near the
+       middle of the die, so the raw ``rst_n`` runs from the east edge about
+       130 um in and 130 um back out, which leaves 1,111 - 33 - 610 = 468 for
+       the input delay and the route. The buffered wire takes about 0.7
+       ps/um at SS with the late derate, 180, and the port buffers and the
+       AND about 90, which leaves 198. 180 is set. The ``rec_ready`` path,
+       about 300 um, then has 398 and ``rst_q`` 898 less its setup. With the
+       pin at the middle of the west edge, as in run place_select_w11, the
+       route to ``call_valid`` was about 300 um and left 38.
+     - +21.2 (to ``call_valid``, pin on the west edge)
    * - Scan ports
      - 20% of the period
      - Each side of the tester or the next block, 222 in ``func`` and 2,000
@@ -1134,10 +1189,11 @@ Clock skew budget of the ACS loop
 
 The 20 ps of skew in the loop's first budget was a share of the period set
 before layout. What the loop needs is one cycle with no exception, timed with
-the built tree, OCV and uncertainty. The skew budget of the ACS subtree is
-therefore derived from the worst loop path of run p3_banks at each corner
-(``final_func.rpt``, extracted parasitics), less 20 ps of loop setup slack
-that is kept for flat timing at the chip top and for later ECOs.
+the built tree, OCV and uncertainty, and no hold violation between two of its
+registers. At SS the skew budget of the ACS subtree is therefore derived from
+the worst loop path of run p3_banks (``final_func.rpt``, extracted
+parasitics), less 20 ps of loop setup slack that is kept for flat timing at
+the chip top and for later ECOs.
 
 The skew is the spread of the metric registers' clock arrivals, each taken
 midway between its early and late arrival, as the clock_skew check measures
@@ -1148,48 +1204,96 @@ spread of the same two registers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 60 40
 
-   * - Term (ps)
-     - SS
-     - FF
+   * - Term at SS (ps)
+     - Setup
    * - Worst loop path
      - ``g_state[24]`` ``metric[0]`` to ``g_state[6]`` ``metric[5]``
-     - ``g_state[54]`` ``metric[1]`` to ``g_state[61]`` ``metric[1]``
    * - Period
-     - 1,111
      - 1,111
    * - Uncertainty
      - 33
-     - 33
    * - Setup of the capture flop
      - 20.9
-     - 10.2
    * - Clock to QN, trellis wire and unit logic, late derate
      - 979.8
-     - 553.0
    * - Timed clock difference of the pair
      - 34.2
-     - 21.2
    * - Arrival spread of the pair
      - 15.4
-     - 6.5
    * - OCV on the branches (difference less spread)
      - 18.8
-     - 14.6
    * - Kept loop slack
-     - 20
      - 20
    * - Skew budget: period less every term above
      - 38.5
-     - 480.2
+
+At FF the loop has about 500 ps of setup to spare, and the same derivation
+gives 480.2 ps, which no tree comes near. There skew between two loop
+registers costs hold instead: when the capture register's clock arrives later
+than the launch register's, the hold slack of the path between them shrinks
+by the difference. The FF budget is therefore derived from the loop's
+shortest path between two metric registers at FF. It is clock to QN and the
+fastest logic, both with the early derate, less the hold time of the capture
+flop, the 8 ps hold uncertainty, OCV on the pair and a kept margin. OCV is
+taken as at SS with launch and capture swapped, as the capture register's
+late arrival less the launch register's early arrival and the reconvergence
+credit, less the spread of the same two registers.
+
+The terms come from the routed database of run closure (``final.odb`` with
+its extracted ``6_final.spef``), timed flat in mode func with the sign-off SDC
+and the FF libraries only. The binding path is the one with the least data
+arrival less hold, uncertainty and OCV, among the 30 least-slack hold paths
+into each of the 704 metric registers (21,120 paths). Any path further down a
+register's list has at least that figure plus the whole spread as hold
+slack, so it cannot bind. A path from a register to itself sees no skew and
+is left out. The least hold slack between two metric registers, 55.4 ps from
+``g_state[36]`` ``metric[9]`` to ``g_state[9]`` ``metric[9]``, does not bind,
+because its capture register is already clocked 3.3 ps after its launch
+register and that slack has absorbed the difference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Term at FF (ps)
+     - Hold
+   * - Binding loop path
+     - ``g_state[41]`` ``metric[10]`` to ``g_state[42]`` ``metric[10]``
+   * - Clock to QN, early derate
+     - 34.2
+   * - Fastest logic to D, early derate
+     - 48.6
+   * - Hold of the capture flop
+     - 4.6
+   * - Uncertainty
+     - 8
+   * - Timed clock difference of the pair
+     - 11.1
+   * - Arrival spread of the pair (capture less launch)
+     - -2.8
+   * - OCV on the branches (difference less spread)
+     - 13.9
+   * - Kept hold margin
+     - 10
+   * - Skew budget: clock to QN and logic, less hold, uncertainty, OCV and
+       margin
+     - 46.3
+
+The kept hold margin is half the setup margin, because a hold path in the
+loop is about 80 ps long rather than a whole cycle. It covers flat timing at
+the chip top and later ECOs, where a loop cell upsized for setup at SS also
+shortens these paths at FF.
 
 The clock_skew check holds the spread over the 704 metric registers to 38.5
-ps at SS and 480.2 ps at FF. Run p3_banks measured 26.3 ps and 16.2 ps, and
-run closure 25.0 ps and 15.0 ps. At
-FF the loop has so much time to spare that only the SS budget binds. Hold in
-the loop is not a skew question, because the tree stage and the ECO repair it
-with buffers and sign-off times it at every corner.
+ps at SS and 46.3 ps at FF. Run p3_banks measured 26.3 ps and 16.2 ps, and
+run closure 25.0 ps and 15.0 ps. A spread within the FF budget leaves at
+least 10 ps of hold slack on every loop path between two registers, on
+whichever pair the skew falls. Sign-off still times hold at every corner, and
+the tree stage and the ECO still repair it, but hold buffers in the loop would
+cost setup at SS, so a tree that spends the loop's hold on skew fails the
+check first.
 
 Measured figures
 ----------------

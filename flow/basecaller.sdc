@@ -35,11 +35,8 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
-# Drive every input, clock included. The timing views leave the driver out,
-# since the integrator times the real one.
-if {![info exists ::env(VIEW_NO_DRIVER)]} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
-}
+# Drive every input, clock included
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 
 # Load the pulse record interface
 set_load 4 [get_ports rec_ready]
@@ -78,14 +75,13 @@ set_input_delay {*}$outside -min 0 [get_ports call_ready]
 set_output_delay {*}$outside -max 610 [get_ports {call_valid call_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {call_valid call_data[*]}]
 
-# Reset, west edge. rec_ready and call_valid are both ANDed with the raw
-# rst_n, so its delay is set by the tighter of the two output budgets.
-# rst_n to rec_ready stays at the west edge and has 1111 - 500 - 33 = 578 ps,
-# less about 40 ps for the buffers and the AND.
-# rst_n to call_valid crosses the die, about 300 um, and has
-# 1111 - 610 - 33 = 468 ps. The repeated wire takes about 0.7 ps/um at SS with
-# the late derate, 210 ps, and the buffers and the AND about 40 ps, which
-# leaves 218 ps. 180 ps is set, so that routing and the tree have 38 ps.
+# Reset, east edge. rec_ready and call_valid are both ANDed with the raw
+# rst_n. Placement puts the AND of call_valid by the egress registers near the
+# middle of the die, so the reset runs about 130 um in and 130 um back out to
+# call_valid, against 1111 - 610 - 33 = 468 ps. The buffered wire takes about
+# 0.7 ps/um at SS with the late derate, 180 ps, and the port buffers and the
+# AND about 90 ps, which leaves 198 ps. 180 ps is set. rst_n to rec_ready has
+# 1111 - 500 - 33 = 578 ps for about 300 um.
 set_input_delay {*}$outside -max 180 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 

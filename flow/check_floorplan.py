@@ -20,12 +20,14 @@ INWARD_UM = 5.0
 CHAIN_COUNT = 8
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_LAYERS = ["M8", "M9"]
+PIN_DEPTH_UM = 0.084
+PIN_WIDTH_UM = 0.024
 
 # Port sides of the plan's port table
 PORT_SIDES = [
     (r"rec_.*", "west"),
-    (r"clk_core", "west"),
-    (r"rst_n", "west"),
+    (r"clk_core", "north"),
+    (r"rst_n", "east"),
     (r"call_.*", "east"),
     (r"scan_en", "north"),
     (r"scan_in\[\d+\]", "north"),
@@ -55,6 +57,8 @@ class Design:
         self.blockages = []
         self.components = {}
         self.pins = {}
+        self.pin_status = {}
+        self.pin_shapes = {}
         self.nets = {}
         self.special_layers = {}
 
@@ -90,9 +94,12 @@ def read_def(path):
         if not match:
             continue
         layer = re.search(r"\+\s+LAYER\s+(\S+)", entry)
-        place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        place = re.search(r"\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        shape = re.search(r"\+\s+LAYER\s+\S+\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
         design.pins[match.group(1)] = (layer.group(1) if layer else None,
-                                       (int(place.group(1)), int(place.group(2))) if place else None)
+                                       (int(place.group(2)), int(place.group(3))) if place else None)
+        design.pin_status[match.group(1)] = place.group(1) if place else None
+        design.pin_shapes[match.group(1)] = tuple(int(value) for value in shape.groups()) if shape else None
 
     section = section_text(text, "NETS")
     for entry in section.split(";"):
@@ -169,6 +176,8 @@ def check_outline(report, design, core):
 def check_utilization(report, design, sizes, core):
     area = 0.0
     for master, _, _, _ in design.components.values():
+        if master.startswith(("FILLER", "DECAP")):
+            continue
         width, height = sizes.get(master, (0.0, 0.0))
         area += width * height
     units = design.units
@@ -273,6 +282,53 @@ def check_pins(report, design):
                  "%d ports on their plan edges" % len(design.pins) if not problems else "; ".join(problems[:10]))
 
 
+def read_pin_plan(path):
+    plan = {}
+    for line in open(path):
+        if line.startswith("#") or line.startswith("port,") or not line.strip():
+            continue
+        name, edge, layer, x, y = line.strip().split(",")
+        plan[name] = (edge, layer, float(x), float(y))
+    return plan
+
+
+# Hold every signal pin to its planned layer, centre, size and fixed status
+def check_pin_plan(report, design, plan_path):
+    if not os.path.exists(plan_path):
+        report.check("pin plan", False, "no pin plan " + plan_path)
+        return
+    plan = read_pin_plan(plan_path)
+    units = design.units
+    depth = round(PIN_DEPTH_UM * units)
+    width = round(PIN_WIDTH_UM * units)
+    problems = []
+    for name, (layer, place) in sorted(design.pins.items()):
+        bare = name.replace("\\", "")
+        if bare in ("VDD", "VSS"):
+            continue
+        if bare not in plan:
+            problems.append("%s is not in the plan" % bare)
+            continue
+        edge, planned_layer, x, y = plan[bare]
+        if place is None:
+            problems.append("%s unplaced" % bare)
+            continue
+        shape = design.pin_shapes.get(name)
+        centre = (place[0] + (shape[0] + shape[2]) / 2, place[1] + (shape[1] + shape[3]) / 2) if shape else place
+        if layer != planned_layer or centre != (round(x * units), round(y * units)):
+            problems.append("%s on %s at (%.3f %.3f), plan %s at (%.3f %.3f)" %
+                            (bare, layer, centre[0] / units, centre[1] / units, planned_layer, x, y))
+        elif shape is None or sorted((shape[2] - shape[0], shape[3] - shape[1])) != sorted((depth, width)):
+            problems.append("%s shape %s" % (bare, shape))
+        elif design.pin_status.get(name) != "FIXED":
+            problems.append("%s is %s, not fixed" % (bare, design.pin_status.get(name)))
+    placed = {name.replace("\\", "") for name in design.pins}
+    problems += ["%s of the plan is not in the design" % name for name in sorted(plan) if name not in placed]
+    report.check("pin plan", not problems,
+                 "%d signal pins at their planned layer and centre" % len(plan) if not problems
+                 else "%d pins off the plan: %s" % (len(problems), "; ".join(problems[:6])))
+
+
 def check_chains(report, design, chain_path):
     if not os.path.exists(chain_path):
         report.check("scan chains", False, "no chain list " + chain_path)
@@ -361,6 +417,7 @@ def main():
     parser.add_argument("--chains", default="build/flow/scan_chains.txt")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--pdn", default="flow/pdn.tcl")
+    parser.add_argument("--pin-plan", default="flow/pins.csv")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
     arguments = parser.parse_args()
 
@@ -381,6 +438,7 @@ def main():
     check_keepouts(report, design, boxes, row_height)
     check_macros(report, design, boxes, core)
     check_pins(report, design)
+    check_pin_plan(report, design, arguments.pin_plan)
     check_chains(report, design, arguments.chains)
     check_layers(report, design, arguments.settings, arguments.pdn)
     print("%d passed, %d failed" % (report.passed, report.failed))

@@ -177,7 +177,7 @@ set ::env(MACRO_ROWS_HALO_X) $halo
 set ::env(MACRO_ROWS_HALO_Y) $halo
 source $platform_dir/openRoad/tapcell.tcl
 
-# Place the pins by edge
+# Place the pins from the plan
 source flow/pins.tcl
 
 write_db $build_dir/2_floorplan.odb

@@ -25,7 +25,7 @@ synth:
 
 floorplan: synth
 	@$(FLOW_STAGE) floorplan $(FLOW_BUILD)/2_floorplan.odb \
-	  $(FLOW_BUILD)/synth.v flow/floorplan.tcl flow/pins.tcl $(FLOW_COMMON) \
+	  $(FLOW_BUILD)/synth.v flow/floorplan.tcl flow/pins.tcl flow/pins.csv $(FLOW_COMMON) \
 	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) flow-floorplan
 
 pdn: floorplan
@@ -40,7 +40,7 @@ scan: pdn
 
 place-global: scan
 	@$(FLOW_STAGE) place-global $(FLOW_BUILD)/4_1_global.odb \
-	  $(FLOW_BUILD)/3_scan.odb flow/place_global.tcl flow/scan_stitch.tcl flow/pins.tcl $(FLOW_COMMON) \
+	  $(FLOW_BUILD)/3_scan.odb flow/place_global.tcl flow/scan_stitch.tcl $(FLOW_COMMON) \
 	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) flow-place-global
 
 place: place-global
@@ -173,23 +173,25 @@ flow-stage-report:
 	done; \
 	exit $$status
 
-# Write the hand-off views, each corner and each mode in a session of its own,
-# then read them back as an integrator would. VIEWS_SOURCE holds the final
-# database and GDS; the views, their logs and the check's work go under
-# VIEWS_BUILD.
+# Write the hand-off views, then read them back as an integrator would.
+# One session writes the LEF, netlist, GDS and SPEF. Then each corner's
+# Liberty views and each mode and corner's SDC get a session of their own,
+# three at a time on one thread each. VIEWS_SOURCE holds the final database
+# and GDS; the views, their logs and the check's work go under VIEWS_BUILD.
 VIEWS_SOURCE = $(FLOW_BUILD)
 VIEWS_BUILD = $(FLOW_BUILD)
 VIEWS_DIR = $(VIEWS_BUILD)/views
-VIEWS_OPENROAD = openroad -no_init -threads 2 -exit
 VIEWS_ENV = VIEW_SOURCE=$(VIEWS_SOURCE) VIEW_DIR=$(VIEWS_DIR)
+VIEWS_SESSIONS = SS:none TT:none FF:none func:SS func:TT func:FF shift:SS shift:TT shift:FF
 .PHONY: views
 views:
 	@test -f $(VIEWS_SOURCE)/final.odb -a -f $(VIEWS_SOURCE)/final.gds || { echo "views: no final database or GDS in $(VIEWS_SOURCE); run the routing stages first"; exit 1; }
 	mkdir -p $(VIEWS_BUILD)/logs
-	for corner in SS TT FF; do \
-	  $(VIEWS_ENV) VIEW_CORNER=$$corner $(VIEWS_OPENROAD) -log $(VIEWS_BUILD)/logs/7_views_$$corner.log flow/views.tcl || exit 1; \
-	done
-	for mode in func shift; do \
-	  $(VIEWS_ENV) VIEW_MODE=$$mode $(VIEWS_OPENROAD) -log $(VIEWS_BUILD)/logs/7_views_$$mode.log flow/views.tcl || exit 1; \
-	done
+	$(VIEWS_ENV) VIEW_THREADS=2 openroad -no_init -threads 2 -exit -log $(VIEWS_BUILD)/logs/7_views.log flow/views.tcl
+	printf '%s\n' $(VIEWS_SESSIONS) | xargs -P 3 -I @ sh -c '\
+	  session=@; first=$${session%:*}; second=$${session#*:}; \
+	  if [ $$second = none ]; then corner=$$first; mode=; else corner=$$second; mode=$$first; fi; \
+	  $(VIEWS_ENV) VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_THREADS=1 openroad -no_init -threads 1 -exit \
+	    -log $(VIEWS_BUILD)/logs/7_views_$$first$${mode:+_$$corner}.log flow/views.tcl > /dev/null \
+	  && echo "views: $$session written" || { echo "views: $$session failed, see $(VIEWS_BUILD)/logs"; exit 1; }'
 	python3 checks/views_check.py $(VIEWS_DIR) --build $(VIEWS_BUILD)/views_check

@@ -1,29 +1,34 @@
-# Pin placement by edge
+# Pin placement from the pin plan
 
-set pin_block [ord::get_db_block]
-set core [$pin_block getCoreArea]
-set pin_halo [ord::microns_to_dbu 2.0]
+set pin_plan [open flow/pins.csv]
+set pin_count 0
+foreach line [split [read $pin_plan] "\n"] {
+  if {$line eq "" || [string match "#*" $line] || [string match "port,*" $line]} {
+    continue
+  }
+  lassign [split $line ,] name edge layer x y
 
-# Bound each edge by the macros that stand on it
-set table_wa_box [[find_macro fakeram7_256x32 u_wa_table/*] getBBox]
-set table_ipd_box [[find_macro fakeram7_256x32 u_ipd_table/*] getBBox]
-set metric_2_box [[find_macro fakeram7_64x256 u_metric_store/g_bank*2*.u_sram/*] getBBox]
-set survivor_1_box [[find_macro fakeram_256x128 u_survivor_store/g_bank*1*.u_sram/*] getBBox]
+  # Lay the pin's long side across its edge
+  if {$edge in {west east}} {
+    set size {0.084 0.024}
+  } else {
+    set size {0.024 0.084}
+  }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size
+  incr pin_count
+}
+close $pin_plan
 
-# Pulse records, clock and reset west, between the emission tables
-set low [ord::dbu_to_microns [expr {[$table_wa_box yMax] + $pin_halo}]]
-set high [ord::dbu_to_microns [expr {[$table_ipd_box yMin] - $pin_halo}]]
-set_io_pin_constraint -pin_names {rec_valid rec_ready rec_data[*] clk_core rst_n} -region left:$low-$high
-
-# Base calls east, above the survivor banks
-set low [ord::dbu_to_microns [expr {[$survivor_1_box yMax] + $pin_halo}]]
-set high [ord::dbu_to_microns [$core yMax]]
-set_io_pin_constraint -pin_names {call_valid call_ready call_data[*]} -region right:$low-$high
-
-# Scan north and south, over the west logic and metric bank 2
-set low [ord::dbu_to_microns [expr {[$table_wa_box xMax] + $pin_halo}]]
-set high [ord::dbu_to_microns [$metric_2_box xMax]]
-set_io_pin_constraint -pin_names {scan_en scan_in[*]} -region top:$low-$high
-set_io_pin_constraint -pin_names {scan_out[*]} -region bottom:$low-$high
-
-place_pins -hor_layers M4 -ver_layers M5
+# Require every signal port in the plan
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    if {[$bpin getPlacementStatus] ne "FIRM"} {
+      error "pins: [$bterm getName] is not in the pin plan"
+    }
+  }
+}
+puts "pins: $pin_count pins placed and fixed from the pin plan"

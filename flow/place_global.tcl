@@ -13,9 +13,8 @@ remove_buffers
 # here, and repair after plain placement met timing better.
 global_placement -routability_driven -density 0.60
 
-# Stitch the chains, then move the pins toward their logic
+# Stitch the chains
 source flow/scan_stitch.tcl
-source flow/pins.tcl
 
 # Spread the tie cells over their loads
 set tie_low [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L] 0]

@@ -5,33 +5,22 @@ set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$source_
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : ""}]
 set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : ""}]
-if {($corner eq "") == ($mode eq "")} {
-  error "views: set exactly one of VIEW_CORNER and VIEW_MODE"
+if {$mode ne "" && $corner eq ""} {
+  error "views: VIEW_MODE needs a VIEW_CORNER"
 }
 file mkdir $view_dir
-set_thread_count 2
+set_thread_count [expr {[info exists ::env(VIEW_THREADS)] ? $::env(VIEW_THREADS) : 2}]
 source $platform_dir/liberty_suppressions.tcl
 suppress_message STA 1111
 
-# Read one corner of the kit alone, because write_timing_model gives every
-# view the slow clock-to-output when several corners are loaded. The SDC of a
-# mode is written at SS.
+# Read one corner of the kit alone, because with several corners loaded the
+# fast corner's arcs get the slow clock-to-output
 source checks/corner_libs.tcl
 read_corner_libs [expr {$corner eq "" ? "SS" : $corner}]
 read_db $source_dir/final.odb
-set ::clock_tree_built 1
 
-# Write the SDC of one mode from the sign-off constraints
-if {$mode ne ""} {
-  read_spef $view_dir/basecaller_SS.spef
-  set ::SIGNOFF_MODE $mode
-  read_sdc flow/basecaller.sdc
-  write_sdc -no_timestamp $view_dir/basecaller_$mode.sdc
-  puts "views: wrote $view_dir/basecaller_$mode.sdc"
-}
-
-# Write the corner-free views once
-if {$mode eq "func"} {
+# Write the corner-free views and the parasitics
+if {$corner eq ""} {
   write_abstract_lef -bloat_occupied_layers $view_dir/basecaller.lef
 
   # Leave the fill and tap cells out of the netlist
@@ -47,33 +36,39 @@ if {$mode eq "func"} {
 
   file copy -force $source_dir/final.gds $view_dir/basecaller.gds
   puts "views: wrote $view_dir/basecaller.lef, basecaller.v and basecaller.gds"
+
+  # Extract once and give every corner the same file. The kit's rules file
+  # holds a single process corner, so SS, TT and FF share the nominal RC.
+  set rules $platform_dir/rcx_patterns.rules
+  set handle [open $rules]
+  set models [regexp -all -line {^DensityModel \d+} [read $handle]]
+  close $handle
+  if {$models != 1} {
+    error "views: $rules holds $models extraction corners; give each kit corner its own"
+  }
+  source $platform_dir/setRC.tcl
+  extract_parasitics -ext_model_file $rules
+  write_spef $view_dir/basecaller_SS.spef
+  file delete basecaller.totCap
+  foreach other {TT FF} {
+    file copy -force $view_dir/basecaller_SS.spef $view_dir/basecaller_$other.spef
+  }
+  puts "views: wrote basecaller_SS.spef, _TT and _FF from the one extraction corner of $rules"
+  exit
 }
-if {$corner eq ""} {
+read_spef $view_dir/basecaller_$corner.spef
+
+# Write the SDC of one mode at one corner. The port budgets count from the
+# register nearest the mean clock arrival of this corner, so each corner
+# gets its own file, written as sign-off reads the constraints.
+if {$mode ne ""} {
+  set ::SIGNOFF_MODE $mode
+  set ::clock_tree_built 1
+  read_sdc flow/basecaller.sdc
+  write_sdc -no_timestamp $view_dir/basecaller_${mode}_$corner.sdc
+  puts "views: wrote $view_dir/basecaller_${mode}_$corner.sdc"
   exit
 }
 
-# Extract the parasitics. The kit's rules file holds a single process corner,
-# so every corner's SPEF is the same nominal extraction.
-set rules $platform_dir/rcx_patterns.rules
-set handle [open $rules]
-set models [regexp -all -line {^DensityModel \d+} [read $handle]]
-close $handle
-if {$models != 1} {
-  error "views: $rules holds $models extraction corners; give each kit corner its own"
-}
-source $platform_dir/setRC.tcl
-extract_parasitics -ext_model_file $rules
-write_spef $view_dir/basecaller_$corner.spef
-file delete basecaller.totCap
-read_spef $view_dir/basecaller_$corner.spef
-puts "views: wrote $view_dir/basecaller_$corner.spef from the one extraction corner of $rules, nominal RC and the same at SS, TT and FF"
-
-# Time with the functional constraints, less the driving cell, which the
-# integrator times at the top. Free scan_en as well, so that the view carries
-# its setup and hold for the shift mode of the top.
-set ::SIGNOFF_MODE func
-set ::env(VIEW_NO_DRIVER) 1
-read_sdc flow/basecaller.sdc
-unset_case_analysis [get_ports scan_en]
-write_timing_model -library_name basecaller_$corner $view_dir/basecaller_$corner.lib
-puts "views: wrote $view_dir/basecaller_$corner.lib"
+# Write the early and late Liberty views of the corner
+source flow/characterise.tcl

@@ -35,6 +35,8 @@ verdict() {
 mkdir -p build/check
 step "lock" signoff lock
 step "model tests" make --no-print-directory model-test
+step "pin plan equals its generator" bash -c \
+  "python3 flow/pin_plan.py --out build/check/pins.csv && diff flow/pins.csv build/check/pins.csv"
 step "cases equal their generator" make --no-print-directory cases-check
 step "function sign-off" verdict build/check/function.log make --no-print-directory signoff-ci
 step "flow through placement" flow/ci_place.sh

@@ -11,6 +11,8 @@ import sys
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 HERE = os.path.dirname(os.path.abspath(__file__))
 BROKEN_CHAIN = 3
+FAST_ARC_PORT = "call_data[18]"
+MOVED_PIN = "rec_valid"
 
 
 # Tie the scan input of the middle flop of one chain low
@@ -60,38 +62,87 @@ def database(arguments, script):
         sys.exit(f"make_bad_inputs: {script} failed with status {status}, see {log}")
 
 
-# Link the views into a new folder, with one port left out of the LEF and the SS Liberty
+# Link the views into a new folder, with one port left out of the LEF and the late SS Liberty
 def views_without_port(arguments):
     port = "call_ready"
-    os.makedirs(arguments.output, exist_ok=True)
-    for name in os.listdir(arguments.source):
-        source = os.path.abspath(os.path.join(arguments.source, name))
-        target = os.path.join(arguments.output, name)
-        if os.path.lexists(target):
-            os.remove(target)
-        if not os.path.isfile(source):
-            continue
-        text = None
-        if name == "basecaller.lef":
+    for source, target in link_views(arguments, ["basecaller.lef", "basecaller_SS_late.lib"]):
+        if source.endswith(".lef"):
             text, count = re.subn(rf"^  PIN {re.escape(port)}\n.*?^  END {re.escape(port)}\n", "",
                                   open(source).read(), flags=re.M | re.S)
-        elif name == "basecaller_SS.lib":
+        else:
             lines = open(source).read().split("\n")
-            start = lines.index(f'    pin("{port}") {{')
+            start = [line.strip() for line in lines].index(f'pin ("{port}") {{')
             depth = 0
             for end in range(start, len(lines)):
                 depth += lines[end].count("{") - lines[end].count("}")
                 if depth == 0:
                     break
             text, count = "\n".join(lines[:start] + lines[end + 1:]), 1
-        if text is None:
-            os.symlink(source, target)
-            continue
-        assert count == 1, f"{count} pins {port} removed from {name}"
+        assert count == 1, f"{count} pins {port} removed from {source}"
         with open(target, "w") as handle:
             handle.write(text)
         print(f"make_bad_inputs: {target} has no pin {port}")
     print(f"make_bad_inputs: {arguments.output} links the other views of {arguments.source}")
+
+
+# Link every view of a folder into a new one, except those named, and return their paths
+def link_views(arguments, changed):
+    os.makedirs(arguments.output, exist_ok=True)
+    for name in os.listdir(arguments.source):
+        source = os.path.abspath(os.path.join(arguments.source, name))
+        target = os.path.join(arguments.output, name)
+        if os.path.lexists(target):
+            os.remove(target)
+        if os.path.isfile(source) and name not in changed:
+            os.symlink(source, target)
+    return [(os.path.join(arguments.source, name), os.path.join(arguments.output, name)) for name in changed]
+
+
+# Make one clock-to-output arc of the late SS view 20 ps too fast
+def views_fast_arc(arguments):
+    port = FAST_ARC_PORT
+    [(source, target)] = link_views(arguments, ["basecaller_SS_late.lib"])
+    lines = open(source).read().split("\n")
+    start = [line.strip() for line in lines].index(f'pin ("{port}") {{')
+    depth = 0
+    changed = 0
+    for number in range(start, len(lines)):
+        depth += lines[number].count("{") - lines[number].count("}")
+        if re.match(r"\s*cell_(rise|fall) \(clocked\)", lines[number]):
+            row = lines[number + 1]
+            numbers = re.findall(r"-?\d+\.\d+", row)
+            lines[number + 1] = re.sub(r"-?\d+\.\d+", lambda match: f"{float(match.group(0)) - 20.0:.3f}", row)
+            changed += len(numbers)
+        if depth == 0:
+            break
+    assert changed == 18, f"{changed} clock-to-output values of {port} changed in {source}"
+    with open(target, "w") as handle:
+        handle.write("\n".join(lines))
+    print(f"make_bad_inputs: {target} has the clock-to-output of {port} 20 ps too fast")
+    print(f"make_bad_inputs: {arguments.output} links the other views of {arguments.source}")
+
+
+# Deliver the func SDC of SS as that of FF
+def views_swapped_sdc(arguments):
+    [(source, target)] = link_views(arguments, ["basecaller_func_FF.sdc"])
+    shutil.copy(os.path.join(arguments.source, "basecaller_func_SS.sdc"), target)
+    print(f"make_bad_inputs: {target} is a copy of basecaller_func_SS.sdc")
+    print(f"make_bad_inputs: {arguments.output} links the other views of {arguments.source}")
+
+
+# Move one pin of the pin plan by one slot along its edge
+def moved_pin(arguments):
+    lines = open(arguments.source).read().split("\n")
+    for number, line in enumerate(lines):
+        if line.startswith(MOVED_PIN + ","):
+            port, edge, layer, x, y = line.split(",")
+            lines[number] = f"{port},{edge},{layer},{x},{float(y) + 0.096:.3f}"
+            break
+    else:
+        sys.exit(f"make_bad_inputs: {MOVED_PIN} is not in {arguments.source}")
+    with open(arguments.output, "w") as handle:
+        handle.write("\n".join(lines))
+    print(f"make_bad_inputs: {arguments.output} has {MOVED_PIN} 0.096 um north of {arguments.source}")
 
 
 # Give the idle window the activity of the load window
@@ -102,7 +153,8 @@ def idle_as_load(arguments):
 
 def main():
     parser = argparse.ArgumentParser(description="Make the bad inputs of the project's own checks")
-    parser.add_argument("kind", choices=["broken-chain", "no-reset", "slvt", "narrow-core", "late-clock", "idle-as-load", "views-no-port"])
+    parser.add_argument("kind", choices=["broken-chain", "no-reset", "slvt", "narrow-core", "late-clock", "idle-as-load", "views-no-port",
+                                                 "views-fast-arc", "views-swapped-sdc", "moved-pin"])
     parser.add_argument("source")
     parser.add_argument("output")
     parser.add_argument("--chains", default="build/flow/scan_chains.txt")
@@ -122,6 +174,12 @@ def main():
         database(arguments, "delay_clock.tcl")
     elif arguments.kind == "views-no-port":
         views_without_port(arguments)
+    elif arguments.kind == "views-fast-arc":
+        views_fast_arc(arguments)
+    elif arguments.kind == "views-swapped-sdc":
+        views_swapped_sdc(arguments)
+    elif arguments.kind == "moved-pin":
+        moved_pin(arguments)
     else:
         idle_as_load(arguments)
 

@@ -77,6 +77,27 @@ if make_input "late metric register" python3 tests/checks/make_bad_inputs.py lat
     python3 checks/clock_skew.py "$bad/late_clock.odb" --build "$bad/clock_skew"
 fi
 
+# Clock: the FF loop budget set just below the spread that the tree measures
+tree_spef=()
+if [ -n "${CHECKS_TREE_SPEF:-}" ]; then
+  tree_spef=(--spef "$CHECKS_TREE_SPEF")
+fi
+echo "tests: measuring the loop skew of $tree_db"
+python3 checks/clock_skew.py "$tree_db" "${tree_spef[@]}" --build "$bad/clock_skew_measured" \
+  > "$bad/clock_skew_measured.log" 2>&1
+measured=$(sed -nE 's/^clock_skew: (PASS|FAIL) ACS metric skew at FF: ([0-9]+\.[0-9]) ps over .*/\2/p' \
+  "$bad/clock_skew_measured.log")
+if [ -n "$measured" ]; then
+  tight=$(awk -v spread="$measured" 'BEGIN { printf "%.1f", spread - 0.1 }')
+  echo "tests: FF loop skew $measured ps, budget set to $tight ps"
+  expect_failure clock_skew_tight_ff_budget "^clock_skew: FAIL ACS metric skew at FF:" \
+    python3 checks/clock_skew.py "$tree_db" "${tree_spef[@]}" --loop-budget "FF=$tight" --build "$bad/clock_skew_tight"
+else
+  tail -n 5 "$bad/clock_skew_measured.log" | sed 's/^/  /'
+  echo "FAIL clock_skew_tight_ff_budget: no FF loop skew in $bad/clock_skew_measured.log"
+  failed=$((failed + 1))
+fi
+
 # Scan: the middle flop of chain 3 with its scan input tied low
 netlist_made=0
 if make_input "placed netlist" env CHECK_DB="$placed_db" CHECK_NETLIST="$bad/placed.v" \
@@ -102,12 +123,33 @@ if make_input "idle activity equal to load" python3 tests/checks/make_bad_inputs
     --idle-vcd "$bad/idle_as_load.vcd" --build "$bad/idle_power"
 fi
 
-# Views: call_ready left out of the LEF and the SS Liberty. It needs the
-# views of a whole run, which CI does not build.
+# Views: call_ready left out of the LEF and the late SS Liberty. These tests
+# need the views of a whole run, which CI does not build.
 if make_input "views without a port" python3 tests/checks/make_bad_inputs.py views-no-port \
     "$views" "$bad/views_no_port"; then
   expect_failure views_check_no_port "^views_check: FAIL LEF pins: .*missing call_ready" \
-    python3 checks/views_check.py "$bad/views_no_port" --build "$bad/views_check"
+    python3 checks/views_check.py "$bad/views_no_port" --corners none --build "$bad/views_check"
+fi
+
+# Views: one pin of the pin plan moved by a slot
+pin_plan=${CHECKS_PIN_PLAN:-flow/pins.csv}
+if make_input "moved pin plan" python3 tests/checks/make_bad_inputs.py moved-pin "$pin_plan" "$bad/pins_moved.csv"; then
+  expect_failure views_check_moved_pin "^views_check: FAIL LEF pins on the pin plan: .*rec_valid" \
+    python3 checks/views_check.py "$views" --pin-plan "$bad/pins_moved.csv" --corners none --build "$bad/views_check_moved_pin"
+fi
+
+# Views: one clock-to-output arc of the late SS Liberty 20 ps too fast
+if make_input "views with a fast arc" python3 tests/checks/make_bad_inputs.py views-fast-arc \
+    "$views" "$bad/views_fast_arc"; then
+  expect_failure views_check_fast_arc "^views_check: FAIL views against flat timing at SS: .*call_data\[18\] setup" \
+    python3 checks/views_check.py "$bad/views_fast_arc" --pin-plan "$pin_plan" --corners SS --build "$bad/views_check_fast_arc"
+fi
+
+# Views: the func SDC of SS delivered as that of FF
+if make_input "views with a swapped SDC" python3 tests/checks/make_bad_inputs.py views-swapped-sdc \
+    "$views" "$bad/views_swapped_sdc"; then
+  expect_failure views_check_swapped_sdc "^views_check: FAIL SDC func FF against sign-off:" \
+    python3 checks/views_check.py "$bad/views_swapped_sdc" --pin-plan "$pin_plan" --corners FF --build "$bad/views_check_swapped_sdc"
 fi
 
 echo "tests: finished in $(( $(date +%s) - start )) s"

@@ -4,6 +4,8 @@ import argparse
 import os
 import re
 
+TRACK_M4 = 48
+
 
 # Turn metric bank 0 to R180
 def rotate_macro(text):
@@ -18,8 +20,22 @@ def move_pin(text):
     section = re.search(r"^PINS \d+ ;.*?^END PINS", text, re.S | re.M)
     pins = section.group(0)
     entry = re.search(r"- call_valid \+ NET call_valid.*?;", pins, re.S)
-    moved = re.sub(r"\+ PLACED \( (-?\d+) (-?\d+) \) (\S+)", lambda match: "+ PLACED ( 0 %s ) E" % match.group(2), entry.group(0))
+    moved = re.sub(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)",
+                   lambda match: "+ %s ( 0 %s ) E" % (match.group(1), match.group(3)), entry.group(0))
     assert moved != entry.group(0), "call_valid is not placed"
+    return text.replace(pins, pins.replace(entry.group(0), moved))
+
+
+# Move rec_data[17] one M4 track north along its edge
+def shift_pin(text):
+    section = re.search(r"^PINS \d+ ;.*?^END PINS", text, re.S | re.M)
+    pins = section.group(0)
+    entry = re.search(r"- rec_data\\?\[17\\?\] \+ NET .*?;", pins, re.S)
+    assert entry, "rec_data[17] not found"
+    moved = re.sub(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)",
+                   lambda match: "+ %s ( %s %d )" % (match.group(1), match.group(2), int(match.group(3)) + TRACK_M4),
+                   entry.group(0))
+    assert moved != entry.group(0), "rec_data[17] is not placed"
     return text.replace(pins, pins.replace(entry.group(0), moved))
 
 
@@ -54,6 +70,8 @@ def main():
         output.write(rotate_macro(text))
     with open(os.path.join(arguments.out, "moved_pin.def"), "w") as output:
         output.write(move_pin(text))
+    with open(os.path.join(arguments.out, "shifted_pin.def"), "w") as output:
+        output.write(shift_pin(text))
     with open(os.path.join(arguments.out, "taller_die.def"), "w") as output:
         output.write(grow_die(text))
     with open(os.path.join(arguments.out, "unbalanced_chains.txt"), "w") as output:

@@ -46,6 +46,12 @@ def test_pin_on_wrong_edge_fails(bad_inputs):
     assert "FAIL pin sides: call_valid on west, plan east" in result.stdout
 
 
+def test_pin_one_track_off_fails(bad_inputs):
+    result = run_check("--def", os.path.join(bad_inputs, "shifted_pin.def"))
+    assert result.returncode == 1
+    assert "FAIL pin plan: 1 pins off the plan: rec_data[17] on M4 at (0.042 " in result.stdout
+
+
 def test_taller_die_fails(bad_inputs):
     result = run_check("--def", os.path.join(bad_inputs, "taller_die.def"))
     assert result.returncode == 1
