@@ -42,13 +42,15 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair slews and loads, setup, then hold on the extracted wires. The hold
-# margin of 12 ps covers the 4 ps by which sign-off reads the scan inputs
+# Repair slews and loads, setup, then hold on the extracted wires. Slews keep
+# 10 ps below the limit, because sign-off extracts afresh and read 12 pins at
+# FF up to 2.1 ps over the 320 ps that this session had met (run handoff). The
+# hold margin of 12 ps covers the 4 ps by which sign-off reads the scan inputs
 # worse than this session (run p3_banks), and the 4 to 6 ps that flat timing
 # at the chip top may take. Only the cells that change are legalized, so that
 # the routed ones stay put.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10
 progress "repair_design"
 repair_timing -setup -skip_last_gasp
 progress "setup repair"
