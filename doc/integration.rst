@@ -9,19 +9,19 @@ functional mode and 10 ns in scan shift, with the detector on the same clock,
 so records cross without a synchronizer. What the block does at its ports is
 given in the interface specification.
 
-Every figure here comes from run closure (commit 27aa32d), one
+Every figure here comes from run handoff (commit 128fea8, release 1.1), one
 ``make signoff`` from a clean checkout with an empty build folder, from its
 final database with extracted parasitics, and from the hand-off views written
-from that database (see Views). The timing figures use the
-sign-off constraints with 5% OCV, a BUFx4 driving every input and the sign-off
-loads on the outputs. The sign-off command ended that run with this verdict::
+from that database (see Views). The timing figures use the sign-off
+constraints with 5% OCV, a BUFx4 driving every input and the sign-off loads
+on the outputs. The sign-off command ended that run with this verdict::
 
     SIGNOFF PASS basecaller: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The own checks of the run ended with ``6 passed, 0 failed``. One of them holds
-the clock skew over the ACS metric registers to the budget that the plan
-derives (section Clock skew budget of the ACS loop), 38.5 ps at SS and
-480.2 ps at FF, and run closure measured 25.0 ps and 15.0 ps. That skew stays
+The own checks of the run ended with ``7 passed, 0 failed``. One of them holds the clock
+skew over the ACS metric registers to the budgets that the plan derives
+(section Clock skew budget of the ACS loop), 38.5 ps at SS and 46.3 ps at
+FF, and run handoff measured 22.9 ps and 16.7 ps. That skew stays
 inside the block and does not change anything described here.
 
 Outline and ports
@@ -211,14 +211,14 @@ Where all four quadrants keep the detector on the west, every copy can be R0.
 Clock
 -----
 
-``clk_core`` enters on the west edge (M4, y 86.604). The tree inside the
-block has eight clock gates near its root and 824 buffers, and reaches 5,209
-flops and the seven SRAM clock pins. The insertion delay below runs from the
+``clk_core`` enters at the middle of the north edge (M5, x 135.324). The tree
+inside the block has eight clock gates near its root and 848 buffers, and
+reaches 5,209 flops and the seven SRAM clock pins. The insertion delay below runs from the
 ``clk_core`` pin to each register clock pin, midway between the early and
 late arrival with OCV, as the sign-off measures it, with a BUFx4 driving the
 pin.
 
-.. list-table:: Insertion delay from the clk_core pin, run closure (ps)
+.. list-table:: Insertion delay from the clk_core pin, run handoff (ps)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -227,51 +227,46 @@ pin.
      - TT 0.70 V 25 C
      - FF 0.77 V 0 C
    * - Flops, mean (5,209 pins)
-     - 404.4
-     - 305.8
-     - 250.5
+     - 388.1
+     - 294.4
+     - 241.4
    * - Flops, min to max
-     - 305.1 to 441.9
-     - 226.9 to 334.8
-     - 184.1 to 276.6
+     - 297.5 to 429.0
+     - 222.2 to 321.8
+     - 180.3 to 261.7
    * - Flops, spread
-     - 136.8
-     - 107.9
-     - 92.5
+     - 131.5
+     - 99.6
+     - 81.3
    * - Port registers, mean (203 flops)
-     - 427.8
-     - 324.4
-     - 266.7
+     - 420.2
+     - 316.5
+     - 258.1
    * - Port registers, from the flop mean
-     - -2.6 to +34.6
-     - -5.6 to +28.9
-     - -7.2 to +25.9
+     - +22.5 to +40.0
+     - +12.9 to +27.1
+     - +7.8 to +20.2
    * - SRAM clock pins (7)
-     - 307.4 to 369.4
-     - 226.8 to 277.0
-     - 182.1 to 226.6
+     - 295.6 to 347.2
+     - 218.6 to 256.5
+     - 175.2 to 207.9
    * - Slew at the pin behind BUFx4
-     - 65.5
-     - 43.8
-     - 31.3
-   * - Clock tree path arcs of the Liberty view, min and max
-     - 273.2, 421.5
-     - 207.8, 324.5
-     - 169.3, 270.6
+     - 28.3
+     - 19.6
+     - 15.1
 
 The port registers are the flops that the record and call ports reach through
 logic alone. The sign-off command checks them too, counting 220 registers,
-and found the worst within 34.6 ps (SS), 28.9 ps (TT) and 25.9 ps (FF) of the
+and found the worst within 40.0 ps (SS), 27.1 ps (TT) and 20.2 ps (FF) of the
 mean, against its limit of 55.6 ps (5% of the period). It found the clock pin
 slew of every flop at 30.3 ps or less at TT.
 
 The block's port budgets count from the mean flop arrival, not from the
 ``clk_core`` pin. Balance the top's tree so that the mean arrival inside the
-block (404.4 ps behind the pin at SS) lines up with the clock at the
+block (388.1 ps behind the pin at SS) lines up with the clock at the
 detector's registers and at the read buffer. In other words, treat the pin as
-a sink with that insertion delay. The clock tree path arcs of the Liberty
-views (273.2 ps and 421.5 ps at SS) do not give that mean, so do not balance
-to them. Where your clock tree tool reads the insertion delay of a block from
+a sink with that insertion delay. The Liberty views carry no clock tree path
+arcs, so where your clock tree tool reads the insertion delay of a block from
 its Liberty, give it the mean above instead. Drive the pin with a slew no
 worse than the BUFx4 of the table.
 
@@ -280,9 +275,9 @@ The same pin carries the 10 ns shift clock in scan shift (see Scan).
 Reset
 -----
 
-``rst_n`` is synchronous and active low, and enters on the west edge (M4,
-y 85.164). The block registers it once before it reaches the logic. Hold it
-low for at least 4 rising edges of ``clk_core`` with the clock running. While
+``rst_n`` is synchronous and active low, and enters on the east edge (M4,
+y 96.348), above the call pins. The block registers it once before it
+reaches the logic. Hold it low for at least 4 rising edges of ``clk_core`` with the clock running. While
 it is low, ``rec_ready`` and ``call_valid`` are low, because the raw
 ``rst_n`` is ANDed into both. After it rises, ``rec_ready`` rises within 4
 cycles.
@@ -307,21 +302,23 @@ the record stream must write them before the first pulse. A response whose
 first word was sent before a reset may lose its second word, and the receiver
 must drop such a first word.
 
-Drive ``rst_n`` from a register on ``clk_core`` near the west edge. The
-constraints give it 180 ps of input delay after the mean clock arrival,
-because the raw ``rst_n`` reaches ``call_valid`` across the die, and that path
-has 28.3 ps of setup slack at SS in run closure.
+Drive ``rst_n`` from a register on ``clk_core`` near the east edge. The
+constraints give it 180 ps of input delay after the mean clock arrival. The
+AND of ``call_valid`` stands by the egress registers near the middle of the
+die, so the raw ``rst_n`` runs in to the middle and back out to
+``call_valid``, and that path has +54.6 ps of setup slack at SS in run
+handoff.
 
 Timing at the boundary
 ----------------------
 
 The slacks below are the worst paths of each port group in functional mode,
 with the external delays of the constraints (0 for every minimum delay), in
-run closure. They are the margins that the block leaves you. A top that
+run handoff. They are the margins that the block leaves you. A top that
 takes more than its budget, or that clocks the detector or the read buffer
 away from the block's mean arrival, spends them.
 
-.. list-table:: Worst slack of the port paths, func mode, run closure (ps)
+.. list-table:: Worst slack of the port paths, func mode, run handoff (ps)
    :header-rows: 1
    :widths: 22 14 13 13 13 13 12
 
@@ -334,72 +331,73 @@ away from the block's mean arrival, spends them.
      - Hold FF
    * - ``rec_valid``, ``rec_data``
      - 445 in
-     - +69.7
-     - +228.7
-     - +321.2
-     - +77.3 / +43.6
-     - +24.0
+     - +145.4
+     - +285.9
+     - +365.6
+     - +64.7 / +41.6
+     - +22.2
    * - ``rec_ready``
      - 500 out
-     - +196.0
-     - +260.4
-     - +297.1
-     - +163.0 / +108.3
-     - +76.4
+     - +158.7
+     - +217.7
+     - +253.1
+     - +149.8 / +99.3
+     - +70.5
    * - ``call_ready``
      - 555 in
-     - +45.2
-     - +174.6
-     - +248.9
-     - +108.0 / +72.2
-     - +51.6
+     - +43.5
+     - +180.6
+     - +253.9
+     - +67.8 / +48.6
+     - +32.6
    * - ``call_valid``, ``call_data``
      - 610 out
-     - +28.3
-     - +92.4
-     - +128.6
-     - +180.3 / +131.0
-     - +102.3
+     - +54.6
+     - +105.3
+     - +134.2
+     - +163.0 / +119.3
+     - +97.0
    * - ``rst_n``
      - 180 in
-     - +28.3
-     - +92.4
-     - +128.6
-     - +29.7 / +23.3
-     - +18.8
+     - +54.6
+     - +105.3
+     - +134.2
+     - +42.1 / +37.1
+     - +31.3
    * - ``scan_in``
      - 222 in
-     - +621.5
-     - +683.0
-     - +719.0
-     - +35.7 / +20.1
-     - +14.9
+     - +628.0
+     - +698.6
+     - +737.2
+     - +29.5 / +19.3
+     - +11.7
    * - ``scan_out``
      - 222 out
-     - +516.8
-     - +588.5
-     - +629.4
-     - +106.8 / +71.4
-     - +48.6
+     - +532.6
+     - +607.0
+     - +651.6
+     - +111.7 / +74.7
+     - +53.2
 
 The worst record input path runs from ``rec_valid`` to the enable of the
 ingress clock gate. The worst call output path is the raw ``rst_n`` to
-``call_valid``. The hold margins of ``scan_in`` (+14.9 ps at FF, into the scan
-input of an ingress register) and of ``rst_n`` (+18.8 ps at FF) are the
-thinnest, so you must not drive these ports from a register clocked earlier
-than the block's mean arrival. Time hold at the boundary flat, because the
-Liberty views overstate it (see Views). Paths that touch the SRAMs are
-estimates (see Views), but none of the worst paths in the table starts or
-ends at one.
+``call_valid``. The hold margin of ``scan_in`` (+11.7 ps at FF, from
+``scan_in[7]`` into the scan input of a traceback register) is the thinnest,
+then that of ``rec_valid`` and ``rec_data`` (+22.2 ps), so you must not drive
+these ports from a register clocked earlier than the block's mean arrival.
+The Liberty views give these margins within 2 ps (see Views), so you can time
+the boundary with them or flat. Paths that touch the SRAMs are estimates (see
+Views), but none of the worst paths in the table starts or ends at one.
 
 Power
 -----
 
 The block takes its supplies on M9 straps only, which are its supply pins.
-They run north to south from y 1.071 to 169.029 um, 1.0 um wide, each net at
-a pitch of 5.4 um, with VDD and VSS interleaved 2.7 um apart.
+They run north to south, VDD from y 1.071 to 169.029 um and VSS from y 1.040
+to 169.060 um, 1.0 um wide, each net at a pitch of 5.4 um, with VDD and VSS
+interleaved 2.7 um apart.
 
-.. list-table:: Supply pins, run closure
+.. list-table:: Supply pins, run handoff
    :header-rows: 1
    :widths: 14 12 37 37
 
@@ -421,12 +419,12 @@ whole outline (see Routing and keep-outs), so your grid must land on the
 straps from above, through V9 from the Pad layer.
 
 The sign-off solved the static drop on the final database at TT with the
-workload's activity (69.49 mW, about 99 mA a rail at 0.7 V), with ideal
+workload's activity (69.41 mW, about 99 mA a rail at 0.7 V), with ideal
 supplies at the M9 straps. The specification allows 2.5% on each rail for the
 whole path from the supply to the cells, and the drops of the levels add. The
 top may therefore take what the block leaves.
 
-.. list-table:: Static drop budget, TT, workload activity, run closure
+.. list-table:: Static drop budget, TT, workload activity, run handoff
    :header-rows: 1
    :widths: 20 26 27 27
 
@@ -435,18 +433,18 @@ top may therefore take what the block leaves.
      - Share left to the top
      - At 0.7 V
    * - VDD
-     - 0.584% (4.09 mV)
-     - 1.916%
-     - 13.4 mV
+     - 0.568% (3.98 mV)
+     - 1.932%
+     - 13.5 mV
    * - VSS
-     - 0.639% (4.47 mV)
-     - 1.861%
-     - 13.0 mV
+     - 0.787% (5.51 mV)
+     - 1.713%
+     - 12.0 mV
 
 The SRAM powers in these figures are the specification's estimates (2.0 mW
 for each 256x128, 1.6 mW for each 64x256 and 1.2 mW for each 256x32 macro),
 so the drop is an estimate too. The power reports that ``make power`` writes
-from the final database of run closure give 69.35 mW at TT and 62.74 mW at SS
+from the final database of run handoff give 69.27 mW at TT and 62.67 mW at SS
 over the workload, and 12.60 mW at TT with the clock running and no records,
 of which 12.10 mW is SRAM power.
 
@@ -464,7 +462,7 @@ lies in that margin, and the M9 straps stop 1.071 um short of the north and
 south edges. The block's own pin channel blockages lie inside the core and do
 not concern you. Keep your cells and wires out of the outline, reach each pin
 on its own layer straight across its edge, and leave the west pin window
-(y 77.004 to 90.828) and the east pin window (y 87.180 to 90.348) free for
+(y 78.828 to 91.308) and the east pin window (y 88.092 to 96.348) free for
 those wires.
 
 Scan
@@ -475,7 +473,7 @@ to ``scan_out[i]``. The flops of the kit have only a QN output, so the data
 is inverted at each flop. A chain of even length returns the pattern as it
 was shifted in, and one of odd length returns it inverted.
 
-.. list-table:: Scan chains, run closure
+.. list-table:: Scan chains, run handoff
    :header-rows: 1
    :widths: 20 20 60
 
@@ -509,69 +507,149 @@ was shifted in, and one of odd length returns it inverted.
        gate, so every region is clocked while the chains shift. The scan
        ports and ``scan_en`` get 2,000 ps on each side.
 
-In shift at SS, the sign-off of run closure found +7,733 ps of setup slack
-from the scan inputs and +7,628 ps to the scan outputs, and its worst hold
-(+19.0 ps) lies between two flops of a chain. The ``scan_en`` tree to every SE
-pin leaves +6,247.4 ps of setup at SS in shift (final stage report of the
-run). The constraints time ``scan_en`` only as a constant 0 in func and as a
-10 ns input in shift, so change it only while the clock is stopped or runs at
-the shift period.
+In shift at SS, the sign-off of run handoff found +7,739 ps of setup
+slack from the scan inputs and +7,644 ps to the scan outputs, and its
+worst hold (+21.4 ps) lies between two flops of a chain. The
+``scan_en`` tree to every SE pin leaves +6,272.9 ps of setup at SS in shift
+(final stage report of the run). The constraints time ``scan_en`` only as a
+constant 0 in func and as a 10 ns input in shift, so change it only while the
+clock is stopped or runs at the shift period.
 
 Views
 -----
 
-The hand-off views of run closure were written from its final database by
-``make views`` at commit 48f0b18. Each corner is written in a session that
-reads that corner's Liberty alone, extracts the parasitics and times the
-block on them, and the SDC of each mode is written in a session of its own at
-SS.
+``make views`` writes the hand-off views from the final database. One
+session writes the LEF, the netlist, the GDS and the parasitics. Then each
+corner's Liberty views and each mode and corner's SDC are written in a
+session of their own, which reads that corner's Liberty alone. The views of
+run handoff were written by ``make views`` of commit d19f2ec from its final
+database, and the views check read them back and passed 61 of 61 items.
 
-.. list-table:: Hand-off views, run closure
+.. list-table:: Hand-off views
    :header-rows: 1
-   :widths: 24 22 54
+   :widths: 30 20 50
 
    * - View
      - Corner
      - Notes
    * - ``basecaller.lef``
      - none
-     - Abstract with the pins above and M1 to M9 obstructed over the whole
-       outline
-   * - ``basecaller_SS.lib``, ``_TT``, ``_FF``
+     - Abstract with the pins of the pin plan and M1 to M9 obstructed over
+       the whole outline
+   * - ``basecaller_<corner>_early.lib``, ``basecaller_<corner>_late.lib``
      - SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
-     - Timing models of func mode, each timed on the SPEF of its corner and
-       written without a driver on the inputs. ``scan_en`` is left free, so
-       it carries setup and hold arcs like the other inputs. Shift is not
-       modelled.
-   * - ``basecaller_SS.spef``, ``_TT``, ``_FF``
+     - Port timing of func mode from flat timing on the corner's SPEF, with
+       the block's clock tree and its 5% OCV inside every arc
+   * - ``basecaller_<corner>.spef``
      - one RC set
      - The same nominal parasitics in all three files (see below)
    * - ``basecaller.v``
      - none
      - Final netlist with the scan chains and the tree, without fill and tap
        cells
-   * - ``basecaller_func.sdc``, ``basecaller_shift.sdc``
-     - written at SS
-     - The sign-off constraints of each mode as the timer held them, with
-       ``scan_en`` at 0 in func and at 1 in shift, the OCV derates, a BUFx4
-       on every input, the sign-off loads, and the port delays referred to a
-       register clock pin near the mean arrival at SS
+   * - ``basecaller_<mode>_<corner>.sdc``
+     - SS, TT, FF, for func and shift
+     - The sign-off constraints of the mode as sign-off holds them at that
+       corner, with the port budgets referred to the register that lies
+       nearest the mean clock arrival at that corner
    * - ``basecaller.gds``
      - none
      - The seven SRAMs are empty cells, because the kit's SRAM macros have
        an abstract and no layout. Real SRAM layouts with the same LEF must
        replace them before the GDS is complete.
 
-The views check of run closure read every view back and passed (35 passed,
-0 failed). It times every port path (234 of them) flat, on the delivered
-netlist and SPEF, and again through the Liberty view of each corner.
+Reading the Liberty views
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Note that the Liberty views carry one clock-to-output arc per output and the
-late-derated delays, so port hold read through them is optimistic against
-flat timing. The check printed these differences of slack, the view's less
-the flat one:
+Read both views of a corner, the early one for hold and the late one for
+setup:
 
-.. list-table:: Liberty views against flat timing, port paths, run closure (ps)
+.. code-block:: tcl
+
+   read_liberty -max basecaller_SS_late.lib
+   read_liberty -min basecaller_SS_early.lib
+
+Every arc starts at the ``clk_core`` pin and already contains the block's
+clock tree and its OCV derates (5%, and 10% on the SRAMs). Set the derate of
+the ``basecaller`` cell to 1.0 at the top, so that your own OCV is not
+applied to it a second time:
+
+.. code-block:: tcl
+
+   set_timing_derate -early -cell_delay 1.0 [get_lib_cells */basecaller]
+   set_timing_derate -late -cell_delay 1.0 [get_lib_cells */basecaller]
+
+Each input carries a setup and a hold constraint to ``clk_core`` over the
+clock pin's slew and its own slew. Each output carries the clock-to-output
+delay and slew over the clock pin's slew and its load, and ``rst_n`` carries
+a combinational arc to ``rec_ready`` and ``call_valid``. The early view holds
+the shortest delays and the late view the longest, and both hold the same
+constraints. ``scan_en`` has no arcs, because func holds it at 0, and shift is
+not modelled. The pin capacitance of each input is the load of its net inside
+the block, 6.2 fF on ``clk_core`` and 0.6 to 1.7 fF on the others at SS.
+
+The grid of each corner contains the slews that the specification's driver
+(BUFx4) gives on these pins and the loads of 4 and 12 fF:
+
+.. list-table:: Characterisation grid
+   :header-rows: 1
+   :widths: 16 34 26 24
+
+   * - Corner
+     - ``clk_core`` slew, from BUFx12, BUFx4, BUFx2 (ps)
+     - Input slew (ps)
+     - Output load (fF)
+   * - SS
+     - 15.5, 26.6, 40.2
+     - 11.2, 14.8, 29.6
+     - 4, 12, 24
+   * - TT
+     - 10.9, 18.2, 26.9
+     - 7.8, 9.8, 19.5
+     - 4, 12, 24
+   * - FF
+     - 8.7, 13.9, 20.2
+     - 6.1, 7.4, 14.9
+     - 4, 12, 24
+
+The ``clk_core`` net holds 6.2 fF of wire and pins at SS between its pin and
+the root buffer. A driver at the top sees that load through the wire's
+resistance, while a Liberty pin is a lumped load. On the database of run
+closure, whose net ran about 130 um and held 17.6 fF, arcs timed from an
+ideal ramp at the pin put the clock about 6 ps late through the view, and the
+port slacks read up to 6.4 ps off. The clock arcs are therefore timed with
+each of the three buffers driving the real net, and the buffer's own delay on
+the lumped pin is taken off them. With one of these drivers, or one of
+similar strength, the clock reaches the block's registers at the same time
+through the view as in flat timing.
+
+Accuracy of the Liberty views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A port slack read through the views at one corner may differ from flat
+timing by at most 2 ps either way, and the views check fails beyond that.
+The differences that remain are these:
+
+- The values are written to 0.001 ps.
+- The specification's clock driver and loads lie on the grid, so they are
+  read without interpolation. The input slews lie between the points of the
+  lightest and the heaviest input, 4.3 ps apart at SS, and are interpolated
+  linearly.
+- Each pin has one capacitance, the larger of rise and fall, which moves a
+  BUFx4 by less than 0.1 ps.
+- An input pin is a lumped load in the view, so the driver's delay and slew
+  come out a little too large and the data arrives late. This is the largest
+  term, 0.7 ps at SS on the heaviest input net.
+
+These add up to less than 1 ps on this layout. The lumped-input term grows
+with the length of the net from the pin to the block's input buffer, so the
+limit of 2 ps leaves room for a pin plan with port nets up to about twice as
+long.
+
+The views check of run handoff measured these differences of slack, the
+view's less the flat one, over all 117 ports that carry arcs:
+
+.. list-table:: Liberty views against flat timing, run handoff (ps)
    :header-rows: 1
    :widths: 20 40 40
 
@@ -579,27 +657,50 @@ the flat one:
      - Setup, view minus flat
      - Hold, view minus flat
    * - SS
-     - +1.2 to +42.7
-     - +23.9 to +82.7
+     - -0.30 to 0.00
+     - 0.00 to +0.61
    * - TT
-     - +0.8 to +34.0
-     - +15.5 to +64.2
+     - -0.27 to 0.00
+     - 0.00 to +0.44
    * - FF
-     - +1.0 to +27.9
-     - +11.6 to +49.5
+     - -0.23 to 0.00
+     - 0.00 to +0.33
 
-The worst is +82.7 ps, on the hold of ``call_data[18]`` at SS (flat
-+249.4 ps, view +332.1 ps), and setup through the views is optimistic too, by
-up to 42.7 ps. The views check judges only the slack sign. It fails a port
-path where the view gives it another sign than flat timing and the flat slack
-lies more than 10 ps from zero, so a view that passes can still overstate a
-margin by the amounts above. Until views with min and max arcs exist, time
-hold at the boundary flat, with the delivered netlist and SPEF. The SPEF of
-the three corners is one nominal extraction, because the kit has one rules
-file, so flat timing at SS and FF also runs on nominal RC.
+The largest differences are on ``rec_data[19]``, whose hold reads 0.61 ps
+better through the views at SS (flat +90.8 ps) and whose setup reads 0.30 ps
+worse. In the views of release 1.0 the same comparison read hold up to 82.7 ps
+and setup up to 42.7 ps better than flat timing.
 
-The SRAM macros have typical timing models only. The same typical arcs stand
-in the SS, TT and FF views, derated by 10% instead of 5% in the constraints,
-so every figure that rests on an SRAM arc, and the SRAM powers behind the
-drop, are estimates. The DRC and LVS of run closure took the SRAMs as black
-boxes with their LEF pins.
+Constraints
+~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the registers, and the
+register nearest that mean differs between corners. Use the SDC of the mode
+and corner that you time, after reading that corner's SPEF. The views check
+times every port flat with each of the six files and with the sign-off
+constraints, and in run handoff they agreed within 0.01 ps at every corner in
+both modes, with the same reference register as sign-off.
+
+.. list-table:: Reference register of the port budgets, run handoff
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Corner
+     - func
+     - shift
+   * - SS
+     - ``u_traceback/colors[1][455]$_DFFE_PP_/CLK``
+     - ``u_ingress/burst_open$_SDFFE_PP0P_/CLK``
+   * - TT
+     - ``u_traceback/queue_entry[5][10]$_DFFE_PP_/CLK``
+     - ``u_ingress/burst_count[0]$_SDFFE_PP0P_/CLK``
+   * - FF
+     - ``u_traceback/colors[1][188]$_DFFE_PP_/CLK``
+     - ``u_ingress/burst_count[1]$_SDFFE_PP0P_/CLK``
+
+The SPEF of the three corners is one nominal extraction, because the kit has
+one rules file, so flat timing at SS and FF also runs on nominal RC. The SRAM
+macros have typical timing models only. The same typical arcs stand in every
+corner, derated by 10% instead of 5%, so every figure that rests on an SRAM
+arc, and the SRAM powers behind the drop, are estimates. The DRC and LVS of
+run handoff took the SRAMs as black boxes with their LEF pins.

@@ -1299,8 +1299,9 @@ Measured figures
 ----------------
 
 Every figure that this plan estimated has been measured on the routed
-database of run ``closure``, built by one ``make signoff`` from a clean
-checkout, with extracted parasitics and the workload's activity.
+database of run ``handoff``, built by ``make signoff`` from a clean checkout
+and finished by the ECO of commit d19f2ec, with extracted parasitics and the
+workload's activity.
 
 .. list-table::
    :header-rows: 1
@@ -1312,24 +1313,28 @@ checkout, with extracted parasitics and the workload's activity.
    * - Cells
      - about 48,000 in the requirements; 122,568 planned after trial
        synthesis (section Cell count)
-     - 122,894 cells synthesized, 125,873 routed
+     - 122,894 cells synthesized, 125,294 routed
    * - Setup at SS
      - -23.0 ps placed, ideal clocks
-     - +10.9 ps on a traceback datapath, the loop +40.8 ps, P3 to the
-       candidates +19.0 ps
+     - +14.0 ps on a traceback path into survivor bank 0, the loop +64.0 ps,
+       P3 to the candidates +16.0 ps
    * - Hold
      - -11.3 ps at FF before repair
-     - +19.0 ps at SS, +15.9 ps at TT, +11.5 ps at FF
-   * - Clock latency and loop skew at SS
-     - 38.5 ps budget for the loop (section Clock skew budget of the ACS
-       loop)
-     - 404.4 ps mean at the flops, 25.0 ps over the loop registers
+     - +21.4 ps at SS, +18.1 ps at TT, +11.7 ps at FF
+   * - Clock latency and loop skew
+     - 38.5 ps at SS and 46.3 ps at FF for the loop (section Clock skew
+       budget of the ACS loop)
+     - 388.1 ps mean at the flops at SS, 22.9 ps over the loop registers at
+       SS and 16.7 ps at FF
+   * - ``rst_n`` to ``call_valid``
+     - about 18 ps after the 180 ps input delay (section Timing budgets)
+     - +54.6 ps of setup at SS
    * - Idle to full-load ratio
      - at most 3.4%
-     - 1.24% at TT, 5.83% at SS
+     - 1.24% at TT, 5.81% at SS
    * - Static IR drop
      - about 3 mV per rail
-     - 0.584% on VDD, 0.639% (4.47 mV) on VSS at TT
+     - 0.568% on VDD, 0.787% (5.51 mV) on VSS at TT
    * - Scan shift
      - not written
      - all eight chains shift through

@@ -29,6 +29,12 @@ route_second        2026-12-25 b3413e5 final     -18.2  -749.5  -9.4     0      
 p3_banks            2026-12-25 b185797 final     +1.7   0.0     +0.5     0        0     14,727
 cts_small_clusters  2026-12-25 b185797 clock     -27.9  -30.1   -18.5
 closure             2026-12-26 27aa32d final     +10.9  0.0     +11.5    0        0     14,811
+pins_north          2026-12-26 128fea8 placement -3.6   -21.9   -12.8    0
+pins_east           2026-12-26 128fea8 clock     -12.7  -220.1  +13.3                   14,707
+pin_plan_nw         2026-12-26 128fea8 clock     -53.1  -190.9  +13.4                   14,718
+pin_plan_x90        2026-12-26 128fea8 clock     -53.1  -194.0  +13.4                   14,715
+pin_plan_x110       2026-12-26 128fea8 clock     -52.4  -179.7  +13.4                   14,714
+handoff             2026-12-26 d19f2ec final     +14.0  0.0     +11.7    0        0     14,762
 =================== ========== ======= ========= ====== ======= ======== ======== ===== =========
 
 The records are ``place_trial.rst`` for the placement runs,
@@ -39,7 +45,11 @@ The records are ``place_trial.rst`` for the placement runs,
 ``p3_banks.rst`` for the P3 banks, built by one ``make signoff`` from a clean
 checkout with the ECO in the chain, and the ``cts_small_clusters`` trial,
 ``closure.rst`` for the closing run from a clean checkout, with its sign-off,
-release, views and power excerpts in ``closure_excerpts.txt``, ``grt_layers.rst`` for the
+release, views and power excerpts in ``closure_excerpts.txt``, ``pin_plan.rst``
+for the trials of the clock and reset pins, which ran from the work tree of
+128fea8 with other pin plans, ``handoff.rst`` for the run of release 1.1,
+built from a clean checkout of 128fea8 and finished by d19f2ec in the same
+build folder, with excerpts in ``handoff_excerpts.txt``, ``grt_layers.rst`` for the
 global route and ``route_first.rst`` for the detailed route and the final
 database, timed on its extracted SPEF. ``pdn_m8_m9.rst`` records the grid on
 M8 and M9, placed on the floorplan of ``place_select_w11`` with that run's

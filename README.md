@@ -11,52 +11,115 @@ write the emission tables and the penalty and control registers and are read
 back on the call stream. The block is flat on ASAP7 with seven SRAM macros and
 is timed at 900 MHz (`clk_core`, 1,111 ps) at SS 0.63 V 100 C.
 
-![Layout of run closure: SRAM macros, unit regions and pin sides](runs/final.png)
+![Layout of run handoff: SRAM macros, unit regions and pins](runs/final.png)
 
-The block is signed off. One `make signoff SIGNOFF_FLAGS=--record` in a fresh
-clone of commit 27aa32d with an empty build folder (run `closure`, 178
-minutes on 8 threads) built it from synthesis to GDS and the hand-off views,
-judged it with the `signoff` command in both modes at SS, TT and FF, and ran
-the own checks. The command printed SIGNOFF PASS (28 checks passed, 6 not
-applicable), and the six own checks passed. The pending list is empty. Every
-figure below comes from that run unless another run is named, and the
-picture above was drawn from its final database by `make picture`.
+The block is signed off. Run `handoff` built it from a fresh clone of commit
+128fea8 with an empty build folder by `make signoff SIGNOFF_FLAGS=--record`
+(174 minutes on 8 threads), from synthesis to GDS, and judged it with the
+`signoff` command in both modes at SS, TT and FF, with the hand-off views,
+the power reports and the own checks beside it. That sign-off failed on 12
+pins 2.1 ps over the slew limit at FF. Commit d19f2ec gave the ECO a slew
+margin, and `make signoff SIGNOFF_FLAGS=--record` of d19f2ec in the same
+clone and build folder rebuilt the ECO and every later stage (72 minutes),
+taking every earlier stage as up to date by its inputs' content. The command
+then printed SIGNOFF PASS (28 checks passed, 6 not applicable), and the
+seven own checks and the views check passed. The pending list is empty.
+Every figure below comes from that final database unless another run is
+named, and the picture above was drawn from it by `make picture`. That
+database is release 1.1 (see below).
 
 The RTL is frozen (the plan, section RTL freeze). The outline is fixed at
-270.648 x 170.100 um.
+270.648 x 170.100 um, and every pin stands at a fixed place of the pin plan
+(the integration notes, section Outline and ports).
 
 ## Targets and results
 
-Each figure names the run that gave it. The run table and the records of the runs are under `runs/`; `runs/signoff.csv` holds the main figures of run closure.
+Each figure names the run that gave it. The run table and the records of the runs are under `runs/`; `runs/signoff.csv` holds the main figures of run handoff.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock, func mode | 1,111 ps at SS with OCV | setup WNS +10.9 ps at SS, +92.4 ps at TT, +128.6 ps at FF, no endpoint missing, on extracted parasitics | closure, `signoff` slack |
-| Hold, every corner and mode | no violation, with at least 5 ps kept for flat timing at the top | +19.0 ps at SS, +15.9 ps at TT, +11.5 ps at FF (func and shift) | closure, `signoff` slack |
-| Shift mode, 100 MHz | met | setup +7.628 ns at SS; hold as func | closure, `signoff` slack |
-| ACS loop | single cycle, no exception | single cycle, +40.8 ps at SS | closure, final stage report |
-| ACS loop skew | within the budget derived in the plan: 38.5 ps at SS, 480.2 ps at FF | 25.0 ps at SS, 15.0 ps at FF | closure, own check clock_skew |
-| Port registers | within 5% of the period of the mean | worst 34.6 ps from the mean | closure, `signoff` clocks |
-| Clock-pin slew | 60 ps at TT | 30.3 ps, on 5,209 register clock pins | closure, `signoff` clocks |
-| Pulse records in | input 445 ps, ready out 500 ps | in the SDC; worst input path +28.3 ps at SS | closure, final stage report |
-| Base calls out | output 610 ps, ready in 555 ps | in the SDC; worst output path +28.3 ps at SS | closure, final stage report |
-| Throughput | at least 0.85 new pulses per cycle | 0.8716, on the RTL and on the final netlist | closure, `signoff` bench; `make power` |
-| Outline | 270.648 x 170.100 um (46,030 to 46,045 um2), 48% starting utilization | 46,037 um2, 48.02% at the floorplan, 50.99% routed | closure, `signoff` goals; own check utilization |
-| Cells | requirements' estimate about 48,000; planned 122,568 after trial synthesis; size check at most 144,000 (1.5 times the specification's 96,000) | 122,894 synthesized (117,614 without buffers and ties), 125,873 routed | closure, `signoff` size (the plan, section Cell count) |
-| Layers | M1-M7 signal, M8-M9 power | no signal above M7; supplies on the M1 and M2 rails and M8-M9 | closure, `signoff` routing |
-| Static IR drop | 2.5% per rail | 0.584% VDD, 0.639% VSS at TT on the workload's power | closure, `signoff` ir |
-| SLVT share | at most 25% of cells | 0.94% | closure, own check vt_share |
-| Idle power | at most 15% of full load | 1.24% at TT (0.500 of 40.300 mW of standard-cell power), 5.83% at SS | closure database, `make power` and own check idle_power |
-| Power, workload | reported | 69.49 mW at TT, macros' Liberty and stated powers included | closure, `signoff` power |
-| Electrical | 320 ps slew, Liberty capacitance | no pin over either limit | closure, `signoff` electrical |
-| DRC, LVS | clean | no marker beyond the 15 classes that stock blocks break (27,405 there), on 101 of 504 windows; LVS clean, SRAMs as black boxes | closure, `signoff` drc, lvs |
-| Bench, coverage, mutants | pass | 12 runs pass on the RTL, and on the synthesized and final netlists; coverage and mutants pass | closure, `signoff` bench, gatesim, coverage, mutants |
-| Equivalence | final netlist equals the synthesized one and the RTL | proved, with `scan_en` at 0 | closure, `signoff` equiv, rtl |
-| Scan | 8 chains balanced within one flop | 8 chains of 651 or 652 flops, each shifted through | closure, own check scan_shift |
+| Clock, func mode | 1,111 ps at SS with OCV | setup WNS +14.0 ps at SS, +105.3 ps at TT, +134.2 ps at FF, no endpoint missing, on extracted parasitics | handoff, `signoff` slack |
+| Hold, every corner and mode | no violation, with at least 5 ps kept for flat timing at the top | +21.4 ps at SS, +18.1 ps at TT, +11.7 ps at FF (func and shift) | handoff, `signoff` slack |
+| Shift mode, 100 MHz | met | setup +7.644 ns at SS; hold as func | handoff, `signoff` slack |
+| ACS loop | single cycle, no exception | single cycle, +64.0 ps at SS | handoff, final stage report |
+| ACS loop skew | within the budgets derived in the plan: 38.5 ps at SS (setup), 46.3 ps at FF (hold) | 22.9 ps at SS, 16.7 ps at FF | handoff, own check clock_skew |
+| Port registers | within 5% of the period of the mean | worst 40.0 ps from the mean | handoff, `signoff` clocks |
+| Clock-pin slew | 60 ps at TT | 30.3 ps, on 5,209 register clock pins | handoff, `signoff` clocks |
+| Pin plan | fixed edge, layer and position for every signal pin, buses in index order, records alone on the abutted west edge | 119 of 119 pins on the plan in the placed and final layout and in the LEF | handoff, own checks check_floorplan and views_check |
+| Pulse records in | input 445 ps, ready out 500 ps | in the SDC; worst input path +45.6 ps at SS | handoff, final stage report |
+| Base calls out | output 610 ps, ready in 555 ps | in the SDC; worst output path +54.6 ps at SS (`rst_n` to `call_valid`) | handoff, final stage report |
+| Timing views | never more optimistic than flat timing beyond a stated tolerance (2 ps) | setup and hold of all 117 timed ports within -0.30 to +0.61 ps of flat at SS, TT and FF | handoff, views check |
+| Delivered SDC | port slacks of the sign-off SDC within 1 ps, every corner and mode | within 0.01 ps, same reference register as sign-off | handoff, views check |
+| Throughput | at least 0.85 new pulses per cycle | 0.8716, on the RTL and on the final netlist | handoff, `signoff` bench; `make power` |
+| Outline | 270.648 x 170.100 um (46,030 to 46,045 um2), 48% starting utilization | 46,037 um2, 48.02% at the floorplan, 51.20% routed | handoff, `signoff` goals; own check utilization |
+| Cells | requirements' estimate about 48,000; planned 122,568 after trial synthesis; size check at most 144,000 (1.5 times the specification's 96,000) | 122,894 synthesized (117,614 without buffers and ties), 125,294 routed | handoff, `signoff` size (the plan, section Cell count) |
+| Layers | M1-M7 signal, M8-M9 power | no signal above M7; supplies on the M1 and M2 rails and M8-M9 | handoff, `signoff` routing |
+| Static IR drop | 2.5% per rail | 0.568% VDD, 0.787% VSS at TT on the workload's power | handoff, `signoff` ir |
+| SLVT share | at most 25% of cells | 0.88% | handoff, own check vt_share |
+| Idle power | at most 15% of full load | 1.24% at TT (0.501 of 40.215 mW of standard-cell power), 5.81% at SS | handoff, `make power` and own check idle_power |
+| Power, workload | reported | 69.41 mW at TT, macros' Liberty and stated powers included | handoff, `signoff` power |
+| Electrical | 320 ps slew, Liberty capacitance | no pin over either limit (worst slew 279.3 ps) | handoff, `signoff` electrical |
+| DRC, LVS | clean | no marker beyond the 15 classes that stock blocks break (26,726 there), on 101 of 504 windows; LVS clean, SRAMs as black boxes | handoff, `signoff` drc, lvs |
+| Bench, coverage, mutants | pass | 12 runs pass on the RTL, and on the synthesized and final netlists; coverage and mutants pass | handoff, `signoff` bench, gatesim, coverage, mutants |
+| Equivalence | final netlist equals the synthesized one and the RTL | proved, with `scan_en` at 0 | handoff, `signoff` equiv, rtl |
+| Scan | 8 chains balanced within one flop | 8 chains of 651 or 652 flops, each shifted through | handoff, own check scan_shift |
 
 `METRIC_WIDTH` is 11, the narrower of the accepted widths, because it comes
 nearer the planned cell count. The candidate spread of 1,020 still fits the
 modulo compare at 11 bits, and the `spread` case drives it.
+
+## Release 1.1
+
+Release 1.1 is commit d19f2ec, whose `make signoff` built the final database
+of run `handoff` (see above). The commits after it add the records and the
+documents and change no input of a flow stage or a view. It changes the
+following from 1.0, for a top that places four copies with the pulse detector
+abutting each:
+
+- Every signal pin has a fixed edge, layer and position from the pin plan,
+  buses in index order, placed before placement and the same in every run, so
+  the detector can be designed against the west pins. In 1.0 the placer put
+  the pins in any order.
+- `clk_core` enters at the middle of the north edge and `rst_n` on the east
+  edge, so that only records cross the abutted west edge. In 1.0 both sat
+  among the record pins, and the detector would have needed feedthroughs.
+- The Liberty views are an early and a late view per corner from an own
+  characteriser (`flow/characterise.tcl`), read with `read_liberty -min` and
+  `-max`. Port setup and hold read through them lie within 2 ps of flat
+  timing. In 1.0 they were up to 82.7 ps optimistic on hold.
+- The SDC is delivered per mode and corner, each giving the sign-off port
+  slacks. In 1.0 one func SDC, written at SS, read a scan input's FF hold as
+  +8.3 ps where sign-off read +14.9 ps.
+- The clock_skew check bounds the loop skew at FF by the loop's shortest
+  path's hold (46.3 ps) instead of by setup (480.2 ps, a bound that could not
+  fail).
+- The ECO repairs slews to 10 ps under the limit, because sign-off, which
+  extracts afresh, found 12 pins 2.1 ps over it at FF where the ECO's own
+  extraction had met it.
+
+| View | Target | Where |
+|---|---|---|
+| GDS (SRAMs as empty cells) | `make final`, copied by `make views` | `build/flow/views/basecaller.gds` |
+| Abstract LEF, pins of the pin plan | `make views` | `build/flow/views/basecaller.lef` |
+| Liberty, early and late, at SS, TT and FF | `make views` | `build/flow/views/basecaller_{SS,TT,FF}_{early,late}.lib` |
+| Final netlist | `make views` | `build/flow/views/basecaller.v` |
+| SPEF of each corner (one nominal extraction) | `make views` | `build/flow/views/basecaller_{SS,TT,FF}.spef` |
+| SDC of `func` and `shift` at each corner | `make views` | `build/flow/views/basecaller_{func,shift}_{SS,TT,FF}.sdc` |
+| Idle and full-load power reports at TT and SS with the activity of each window | `make power` | `build/flow/power/` |
+
+The sign-off verdict of run handoff is SIGNOFF PASS (28 passed, not
+applicable: frozen, antenna, rebuilt, levels, faults, record). `signoff run
+signoff/basecaller.toml --release` on the same database printed SIGNOFF PASS
+(29 passed, the recorded figures compared; not applicable: frozen, antenna,
+rebuilt, levels, faults). The views check read every view back and passed 61
+of 61.
+
+A fresh clone of d19f2ec ran `.ci/run` with an empty HOME (8 passed, 0
+failed, 10 minutes 19 seconds), and another fresh clone of d19f2ec ran `make
+views` from the release database (views check 61 passed, 0 failed, 16 minutes
+26 seconds). The record of run handoff gives both, and the tests of the own
+checks on bad inputs (`make own-checks-tests`, 11 passed, 0 failed) on the
+databases of the run.
 
 ## Release 1.0
 
@@ -97,8 +160,8 @@ The test command, which CI runs, is
 
     make check
 
-It runs the reference model's tests, regenerates the bench cases and compares
-them with the committed ones, runs `signoff` on the design, bench, coverage
+It runs the reference model's tests, regenerates the bench cases and the pin
+plan and compares them with the committed ones, runs `signoff` on the design, bench, coverage
 and mutants, runs the flow through global placement with its own checks, runs
 `signoff --early` on the placed database, and tests the floorplan check on bad
 inputs. It ends in a line `N passed, N failed`.
@@ -113,11 +176,11 @@ Other targets:
 | `make cts`, `make route-global`, `make route` | Clock tree, global and detailed routing |
 | `make eco` | Timing ECO on the routed database: extraction, repair of slews, setup and hold, and a route of the touched nets |
 | `make final` | The ECO, then fill, the final database, netlist, SPEF and GDS |
-| `make views` | Hand-off views in `build/flow/views`: GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, the final netlist, and the SDC of `func` and `shift`; then the views check reads them back |
+| `make views` | Hand-off views in `build/flow/views`: GDS, abstract LEF, early and late Liberty and SPEF at SS, TT and FF, the final netlist, and the SDC of `func` and `shift` at each corner; then the views check reads them back and times them against flat timing |
 | `make power` | Idle and full-load power reports at TT and SS, by group and by unit, with the activity of each window, in `build/flow/power` |
 | `make picture` | The layout picture `runs/final.png` from the final database (`PICTURE_TITLE` names the run) |
 | `make own-checks` | The project's own checks of the targets that `signoff` does not measure |
-| `make signoff` | Everything to GDS and the views, then `signoff`, the power reports and the own checks |
+| `make signoff` | Everything to GDS, then `signoff`, with the views, the power reports and the own checks beside it |
 
 Stages are rebuilt when the content of their inputs changes. `make signoff
 SIGNOFF_FLAGS=--record` also writes the run's figures to `runs/signoff.csv`. `build/` is a
@@ -144,6 +207,16 @@ and bench), and the integration notes for placing the block at the chip top.
 
 ## Open items
 
-Open items of the sign-off stand in `signoff/pending`, which is empty. The
-weaknesses that are known stand in the record of run closure, section Not
-done and weak points.
+Open items of the sign-off stand in `signoff/pending`, which is empty. Every
+target above is met. The weaknesses that are known stand in the record of run
+handoff, section Not done and weak points. In short:
+
+- The passing database comes from a second `make signoff` in the build
+  folder of the first, which rebuilt the ECO and the stages after it; no
+  single run from an empty build folder has made it.
+- The Liberty views model func only, so shift at the top must be timed flat,
+  and the three SPEF views are one nominal extraction.
+- The thinnest port margin is the hold of `scan_in` at FF, +11.7 ps.
+- With the clock at the middle of the north edge, the tree stage leaves the
+  `a_pulse` broadcast failing and the global-route stage mends it, so a
+  change upstream of the tree may need new repair.
