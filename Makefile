@@ -76,13 +76,18 @@ picture:
 # run's figures to runs/signoff.csv, where a plain run compares them. The views,
 # power and own checks write build/views.log, build/power.log and
 # build/own_checks.log, whose ends are printed after all have ended. The idle
-# power check takes the reports that make power wrote.
+# power check takes the reports that make power wrote, and the inserted cells
+# are sorted by purpose with the full-load activity at TT and SS.
 SIGNOFF_FLAGS ?=
 signoff: export FLOW_ROUTE_ANYWAY = 1
 signoff: final
 	status=0; \
 	$(MAKE) --no-print-directory views > build/views.log 2>&1 & views=$$!; \
 	( $(MAKE) --no-print-directory power > build/power.log 2>&1; power=$$?; \
+	  for corner in TT SS; do \
+	    $(MAKE) --no-print-directory cell-purpose CHECKS_PURPOSE_VCD=$(POWER_DIR)/load.vcd CHECKS_PURPOSE_CORNER=$$corner \
+	      CHECKS_SPEF=build/flow/6_final.spef CHECKS_PURPOSE_DIR=build/checks/cell_purpose_$$corner >> build/power.log 2>&1 || power=1; \
+	  done; \
 	  $(MAKE) --no-print-directory own-checks CHECKS_PLACED_DB=build/flow/final.odb CHECKS_TREE_DB=build/flow/final.odb \
 	    CHECKS_FLOORPLAN_DEF=build/flow/6_final.def \
 	    CHECKS_SPEF=build/flow/6_final.spef CHECKS_POWER_DIR=$(POWER_DIR) > build/own_checks.log 2>&1 || exit 1; \

@@ -73,3 +73,16 @@ own-checks:
 # Show every check failing on its bad input
 own-checks-tests:
 	tests/checks/run.sh
+
+# Inserted cells by purpose, counts and area of any stage, with their power
+# when an activity file is given (a few minutes with the final parasitics)
+CHECKS_PURPOSE_DB ?= build/flow/final.odb
+CHECKS_PURPOSE_SYNTH ?= build/flow/synth.v
+CHECKS_PURPOSE_VCD ?=
+CHECKS_PURPOSE_CORNER ?= TT
+CHECKS_PURPOSE_DIR ?= build/checks/cell_purpose
+.PHONY: cell-purpose
+cell-purpose:
+	$(CHECKS_PYTHON) checks/cell_purpose.py $(CHECKS_PURPOSE_DB) --synth $(CHECKS_PURPOSE_SYNTH) \
+	  $(CHECKS_SPEF_ARGUMENT) $(if $(CHECKS_PURPOSE_VCD),--vcd $(CHECKS_PURPOSE_VCD)) \
+	  --corner $(CHECKS_PURPOSE_CORNER) --out $(CHECKS_PURPOSE_DIR)
