@@ -549,7 +549,28 @@ QN nets, and SE and SI are tied low. After global placement the chains are
 stitched by location. The flops are cut into eight columns of equal count from
 west to east, and each column is walked from north to south in bands of 5 um,
 turning at each band, so that a chain starts near the scan inputs and ends
-near the scan outputs. The stages after synthesis take SDF and ICG cells off
+near the scan outputs.
+
+Once the clock tree stands, each chain is stitched again in a new order,
+with the same flops, the same column and the same pins. A hop between two
+flops of one clock leaf has no OCV below their common buffer, and none of the
+2,342 such hops of run handoff needed a hold buffer at the tree stage, while
+a third of the 1,610 hops between sibling leaves and most of the 1,249 hops
+between other leaves did (1,683 buffers in all). The new order walks each
+leaf's flops by nearest neighbour from the scan input. When a leaf is done,
+it steps to the flop with the least cost among the other leaves. The cost is
+the Manhattan distance, plus 2 um for each ps by which a sibling leaf is
+clocked later at SS, or, for a leaf under another parent buffer, 20 um and 10
+um for each ps by which it is clocked later. The placement order is kept in
+``build/flow/scan_chains_place.txt`` and the new one in
+``build/flow/scan_chains.txt``. In run restitch_cost the new order had 4,410
+hops within a leaf, 650 to a sibling leaf and 141 to another leaf, and the
+flop-to-flop wire of the chains rose from 12,939 um to 14,504 um. The tree
+stage then put 42 hold buffers on scan hops. A first cost, with 2 um per ps
+for every leaf, kept the wire at 12,826 um, but its 144 hops to other leaves
+took 70 buffers of its 73 (run restitch).
+
+The stages after synthesis take SDF and ICG cells off
 the don't-use list, so that repair can size them, and keep DFFHQx4 on it,
 because it has no scan twin.
 
@@ -1183,6 +1204,82 @@ which takes about four BUFx2 at FF, and the pin channels leave room for them.
 Hold is repaired after the clock tree. Before that repair, run
 place_select_w11 missed hold at FF by 11.3 ps (TNS -146.6 ps) at the
 write-data inputs of the metric banks.
+
+Hold margins
+~~~~~~~~~~~~
+
+Hold is repaired three times, at the tree stage and at global route on
+estimated wires, and at the ECO on the extracted routed wires. Each repair
+gives a path more than the 0 ps of slack that sign-off requires, and the
+margin depends on the class of path.
+
+.. list-table:: Hold margins (ps)
+   :header-rows: 1
+   :widths: 34 22 22
+
+   * - Path class
+     - Tree stage, global route
+     - ECO
+   * - Functional paths, from a register or SRAM
+     - 15
+     - 12
+   * - Paths from an input port or to an output port
+     - 15
+     - 12
+   * - Scan hops, from one flop's QN to the next flop's SI
+     - 10
+     - 9
+
+The ECO margin covers what sign-off and the chip top can still take from a
+path. Every class keeps 5 ps for flat timing at the top, where hold inside a
+block has read 4 to 6 ps worse than in the block alone. Sign-off's own
+extraction read the scan inputs up to 4 ps worse than the ECO session (run
+p3_banks). A scan hop therefore needs 9 ps at the ECO. Functional paths and
+ports keep the 12 ps of release 1.1, because a later setup ECO that upsizes a
+cell at SS also speeds its short paths at FF, and a scan hop has no setup to
+repair.
+
+The tree stage and global route add what a path loses between the placement
+estimate and the routed extraction. Each endpoint of run handoff was compared
+between its tree-stage database and its final database, with the flow's
+constraints and the worse corner:
+
+.. list-table:: Hold slack change from the tree stage to the final database, run handoff (ps)
+   :header-rows: 1
+   :widths: 34 12 12 14 14
+
+   * - Endpoints
+     - Count
+     - Median
+     - 5th percentile
+     - 1st percentile
+   * - Scan hops (SI)
+     - 5,201
+     - -0.1
+     - -4.4
+     - -9.3
+   * - Functional (D)
+     - 5,209
+     - 0.0
+     - -6.7
+     - -13.9
+   * - Output ports
+     - 42
+     - +1.7
+     - -11.5
+     - -15.1
+
+The 15 ps of functional paths and ports cover the 9 ps that the ECO needs
+and the 6.7 ps that one D input in twenty loses. For a scan hop the two ends
+sit close together, mostly on one clock leaf once the chains are stitched
+again after the tree, and its estimate moves little. The tree stage repairs
+it to 10 ps, the ECO's 9 ps and 1 ps more, and leaves the few hops that
+extraction moves below 9 ps to the ECO, which buffers them on the real
+wires. A scan margin of 14 ps at the tree stage, the ECO's 9 ps and the 5th
+percentile, put 199 hold buffers on scan hops there, against 73 at 10 ps
+(runs restitch_m14 and restitch, both with the first cost of the stitch). The repair takes the classes apart by
+leaving the scan hops out of a first pass at the functional margin, and then
+repairing them alone to theirs.
 
 Clock skew budget of the ACS loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

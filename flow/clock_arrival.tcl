@@ -2,7 +2,11 @@
 
 # Read the late rise arrival of a clock pin at one corner, in ps
 proc clock_arrival {pin_name corner} {
-  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  return [pin_clock_arrival [get_pins $pin_name] $corner]
+}
+
+proc pin_clock_arrival {pin corner} {
+  set vertex [lindex [$pin vertices] 0]
   set paths [$vertex path_iterator rise max]
   set arrival ""
   while {[$paths has_next]} {

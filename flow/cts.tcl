@@ -5,6 +5,7 @@ read_db $build_dir/4_place.odb
 source flow/setup.tcl
 source flow/settings.tcl
 source flow/clock_arrival.tcl
+source flow/hold.tcl
 read_sdc flow/basecaller_flow.sdc
 
 set start [clock seconds]
@@ -186,6 +187,11 @@ foreach inst [get_cells -filter {ref_name =~ fakeram*} *] {
 }
 progress "SRAM clock delay"
 
+# Re-stitch the chains by clock leaf, now that the leaves stand
+source flow/scan_restitch.tcl
+estimate_parasitics -placement
+progress "scan re-stitch"
+
 # Repair the slews and loads of the new clock pins, then setup at both corners.
 # The slew margin of 15% is for the routed wires: the scan enables of five
 # clock gates, which the tree moves to their registers, and a few long nets
@@ -195,10 +201,9 @@ repair_design -slew_margin 15
 repair_timing -setup -skip_last_gasp
 progress "setup repair"
 
-# Repair hold at both corners with 15 ps of margin, for the change from
-# placement estimates to routed and extracted wires on short paths and for the
-# margin that the ECO stage keeps.
-repair_timing -hold -hold_margin 15
+# Repair hold at both corners, with the margins of each path class that the
+# plan derives
+repair_hold_by_class 15 10
 progress "hold repair"
 
 # Connect the new buffers and legalize

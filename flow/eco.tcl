@@ -4,6 +4,7 @@ set build_dir build/flow
 read_db $build_dir/5_route.odb
 source flow/setup.tcl
 source flow/settings.tcl
+source flow/hold.tcl
 set ::clock_tree_built 1
 read_sdc flow/basecaller_flow.sdc
 
@@ -45,16 +46,14 @@ foreach inst [$block getInsts] {
 # Repair slews and loads, setup, then hold on the extracted wires. Slews keep
 # 10 ps below the limit, because sign-off extracts afresh and read 12 pins at
 # FF up to 2.1 ps over the 320 ps that this session had met (run handoff). The
-# hold margin of 12 ps covers the 4 ps by which sign-off reads the scan inputs
-# worse than this session (run p3_banks), and the 4 to 6 ps that flat timing
-# at the chip top may take. Only the cells that change are legalized, so that
-# the routed ones stay put.
+# hold margins are those of the plan's classes. Only the cells that change are
+# legalized, so that the routed ones stay put.
 global_route -start_incremental
 repair_design -slew_margin 10
 progress "repair_design"
 repair_timing -setup -skip_last_gasp
 progress "setup repair"
-repair_timing -hold -hold_margin 12
+repair_hold_by_class 12 9
 progress "hold repair"
 foreach inst [$block getInsts] {
   if {[info exists before([$inst getName])]} {

@@ -53,7 +53,7 @@ place: place-global
 
 cts: place
 	@$(FLOW_STAGE) cts $(FLOW_BUILD)/5_cts.odb \
-	  $(FLOW_BUILD)/4_place.odb flow/cts.tcl $(FLOW_CLOCK) $(FLOW_COMMON) \
+	  $(FLOW_BUILD)/4_place.odb flow/cts.tcl flow/scan_restitch.tcl flow/hold.tcl $(FLOW_CLOCK) $(FLOW_COMMON) \
 	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) flow-cts
 	@$(FLOW_STAGE) cts-report $(FLOW_BUILD)/reports/cts_shift.rpt \
 	  $(FLOW_BUILD)/5_cts.odb flow/report_stage.tcl $(FLOW_CLOCK) $(FLOW_COMMON) \
@@ -61,7 +61,7 @@ cts: place
 
 route-global: cts
 	@$(FLOW_STAGE) route-global $(FLOW_BUILD)/5_1_grt.odb \
-	  $(FLOW_BUILD)/5_cts.odb flow/route_global.tcl $(FLOW_COMMON) \
+	  $(FLOW_BUILD)/5_cts.odb flow/route_global.tcl flow/hold.tcl $(FLOW_COMMON) \
 	  -- $(MAKE) --no-print-directory -f $(FLOW_MAKEFILE) flow-route-global
 	@$(FLOW_STAGE) route-global-report $(FLOW_BUILD)/reports/grt_shift.rpt \
 	  $(FLOW_BUILD)/5_1_grt.odb flow/report_stage.tcl $(FLOW_CLOCK) $(FLOW_COMMON) \
@@ -79,7 +79,7 @@ eco: route
 	  $(FLOW_BUILD)/5_route.odb flow/extract.tcl flow/setup.tcl flow/settings.tcl \
 	  -- env EXTRACT_DB=5_route $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/5_route_extract.log flow/extract.tcl
 	@$(FLOW_STAGE) eco $(FLOW_BUILD)/5_eco.odb \
-	  $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.spef flow/eco.tcl $(FLOW_COMMON) \
+	  $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_route.spef flow/eco.tcl flow/hold.tcl $(FLOW_COMMON) \
 	  -- $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/5_eco.log flow/eco.tcl
 
 final: eco
@@ -98,7 +98,7 @@ place-check:
 	  CHECK_DB=$(FLOW_CHECK_DB) SIGNOFF_MODE=$$mode $(FLOW_OPENROAD) \
 	    -log $(FLOW_BUILD)/logs/check_place_$$mode.log flow/check_place.tcl || status=1; \
 	done; \
-	python3 flow/check_floorplan.py --def $(basename $(FLOW_CHECK_DB)).def || status=1; \
+	python3 flow/check_floorplan.py --def $(basename $(FLOW_CHECK_DB)).def --chains $(FLOW_BUILD)/scan_chains_place.txt || status=1; \
 	exit $$status
 
 # Synthesize in ORFS and keep the netlist and its statistics

@@ -4,6 +4,7 @@ set build_dir build/flow
 read_db $build_dir/5_cts.odb
 source flow/setup.tcl
 source flow/settings.tcl
+source flow/hold.tcl
 set ::clock_tree_built 1
 read_sdc flow/basecaller_flow.sdc
 
@@ -83,10 +84,10 @@ detailed_placement
 global_route -end_incremental
 progress "repair_design"
 
-# Repair setup, then hold with the margin of the tree stage
+# Repair setup, then hold with the margins of the tree stage
 estimate_parasitics -global_routing
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin 15
+repair_hold_by_class 15 10
 global_route -start_incremental
 global_connect
 detailed_placement

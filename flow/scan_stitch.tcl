@@ -66,7 +66,7 @@ foreach chain $chains {
 }
 
 # Thread each chain from scan_in[i] through SI and QN to scan_out[i]
-set chain_file [open $build_dir/scan_chains.txt w]
+set chain_file [open $build_dir/scan_chains_place.txt w]
 puts $chain_file "# chain position instance"
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set input [$block findBTerm "scan_in\[$chain\]"]
@@ -113,4 +113,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   puts "scan_stitch: chain $chain has $position flops"
 }
 close $chain_file
+
+# Start the chain list that the clock tree stage rewrites
+file copy -force $build_dir/scan_chains_place.txt $build_dir/scan_chains.txt
 puts "scan_stitch: $flop_count flops in $chain_count chains, order in $build_dir/scan_chains.txt"

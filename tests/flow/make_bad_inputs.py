@@ -60,7 +60,7 @@ def unbalance_chains(lines):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", default="build/flow/4_place.def")
-    parser.add_argument("--chains", default="build/flow/scan_chains.txt")
+    parser.add_argument("--chains", default="build/flow/scan_chains_place.txt")
     parser.add_argument("--out", default="build/flow/tests")
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)

@@ -7,7 +7,7 @@ import pytest
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 GOOD_DEF = os.path.join(ROOT, "build/flow/4_1_global.def")
-GOOD_CHAINS = os.path.join(ROOT, "build/flow/scan_chains.txt")
+GOOD_CHAINS = os.path.join(ROOT, "build/flow/scan_chains_place.txt")
 BAD_DIR = os.path.join(ROOT, "build/flow/tests")
 
 
