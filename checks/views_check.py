@@ -332,9 +332,14 @@ def kit_conditions(corner):
     return conditions
 
 
-def check_liberty(tally, path, corner, side, ports, held):
+# Name the Liberty view of a mode, corner and side. The func views carry no mode.
+def liberty_name(mode, corner, side):
+    return f"basecaller_{corner}_{side}.lib" if mode == "func" else f"basecaller_{corner}_{mode}_{side}.lib"
+
+
+def check_liberty(tally, path, mode, corner, side, ports, held):
     library = parse_liberty(path)
-    label = f"Liberty {corner} {side}"
+    label = f"Liberty {corner} {side}" if mode == "func" else f"Liberty {mode} {corner} {side}"
     cell = library["cells"].get("basecaller")
     if cell is None:
         tally.fail(label, f"{relative(path)} has no cell basecaller")
@@ -347,8 +352,8 @@ def check_liberty(tally, path, corner, side, ports, held):
                 f"{label} conditions",
                 f"{library['name']}: " + ", ".join(f"{key} {found[key]:g} (kit {expected[key]:g})" for key in expected))
 
-    # Require every port with its clock arcs. A port that func holds by case
-    # analysis has none, because the views model func.
+    # Require every port with its clock arcs. A port that the mode holds by
+    # case analysis has none.
     wrong = []
     for name, direction in sorted(ports.items()):
         pin = cell.get(name)
@@ -589,13 +594,14 @@ def write_wrapper(path, netlist):
         handle.write("endmodule\n")
 
 
-# Write the wrapper's constraints: the specification's clock, drivers, loads,
-# budgets and OCV. The budgets count from the reference register's clock
-# arrival, which the flat run measured, so they are moved by it here. The
-# views already carry the block's OCV, so the block's own cell is not derated.
-def write_constraints(tally, path, ports, sdc, late, early):
-    clock = clock_of("func")
-    entries = budgets(tally, "func")
+# Write the wrapper's constraints of a mode: the specification's clock,
+# drivers, loads, budgets and OCV. The budgets count from the reference
+# register's clock arrival, which the flat run measured, so they are moved by
+# it here. The views already carry the block's OCV, so the block's own cell
+# is not derated.
+def write_constraints(tally, path, ports, mode, held, late, early):
+    clock = clock_of(mode)
+    entries = budgets(tally, mode)
     hold, setup = [1000.0 * value for value in clock["uncertainty_ns"]]
     lines = [f"create_clock -name {CLOCK} -period {1000.0 * clock['period_ns']:g} [get_ports {CLOCK}]",
              f"set_clock_uncertainty -setup {setup:g} [get_clocks {CLOCK}]",
@@ -607,7 +613,7 @@ def write_constraints(tally, path, ports, sdc, late, early):
              "set_timing_derate -late -net_delay 1.05",
              "set_timing_derate -early -cell_delay 1.0 [get_lib_cells */basecaller]",
              "set_timing_derate -late -cell_delay 1.0 [get_lib_cells */basecaller]"]
-    for port, value in sdc["case"].items():
+    for port, value in held.items():
         lines.append(f"set_case_analysis {value} [get_ports {{{port}}}]")
     for port, direction in sorted(ports.items()):
         entry = budget_of(entries, port)
@@ -617,7 +623,7 @@ def write_constraints(tally, path, ports, sdc, late, early):
             lines.append(f"set_driving_cell -lib_cell {entry['driver']} -pin Y [get_ports {{{port}}}]")
         if direction == "output" and "load_ff" in entry:
             lines.append(f"set_load {entry['load_ff']:g} [get_ports {{{port}}}]")
-        if port == CLOCK or port in sdc["case"]:
+        if port == CLOCK or port in held:
             continue
         if direction == "input" and "input_ns" in entry:
             low, high = [1000.0 * value for value in entry["input_ns"]]
@@ -631,19 +637,20 @@ def write_constraints(tally, path, ports, sdc, late, early):
         handle.write("\n".join(lines) + "\n")
 
 
-# Compare the port slacks through the Liberty views with flat timing at one
-# corner, and print the range of each check
-def compare_views(tally, corner, flat, model):
+# Compare the port slacks through the Liberty views of a mode with flat
+# timing at one corner, and print the range of each check
+def compare_views(tally, mode, corner, flat, model):
+    prefix = "" if mode == "func" else f"{mode} "
     pairs, lost = differences(flat, model)
     if not pairs:
-        tally.fail(f"views against flat timing at {corner}", "no port path was timed")
+        tally.fail(f"{prefix}views against flat timing at {corner}", "no port path was timed")
         return None
     optimistic = [item for item in pairs if item[0] > VIEW_TOLERANCE_PS]
     pessimistic = [item for item in pairs if item[0] < -VIEW_TOLERANCE_PS]
     worst = max(pairs, key=lambda item: abs(item[0]))
     listed = [f"{item[1][0]} {check_name(item[1][1])} flat {item[2]:+.1f}, view {item[3]:+.1f}"
               for item in sorted(optimistic + pessimistic, key=lambda item: -abs(item[0]))[:4]] + lost[:4]
-    tally.check(not optimistic and not pessimistic and not lost, f"views against flat timing at {corner}",
+    tally.check(not optimistic and not pessimistic and not lost, f"{prefix}views against flat timing at {corner}",
                 f"{len(pairs)} port paths, {len(optimistic)} optimistic and {len(pessimistic)} pessimistic beyond "
                 f"{VIEW_TOLERANCE_PS:g} ps, {len(lost)} timed on one side only"
                 + (": " + "; ".join(listed) if listed else ""))
@@ -655,7 +662,7 @@ def compare_views(tally, corner, flat, model):
             high = max(items, key=lambda item: item[0])
             far = max(items, key=lambda item: abs(item[0]))
             ranges[check_name(key)] = (low[0], high[0])
-            tally.say(f"{corner} {check_name(key)}: view minus flat {low[0]:+.2f} to {high[0]:+.2f} ps over "
+            tally.say(f"{prefix}{corner} {check_name(key)}: view minus flat {low[0]:+.2f} to {high[0]:+.2f} ps over "
                       f"{len(items)} ports; farthest {far[0]:+.2f} ps at {far[1][0]} "
                       f"(flat {far[2]:+.1f}, view {far[3]:+.1f})")
     return ranges
@@ -684,7 +691,7 @@ def main():
     # Require every view
     files = ["basecaller.gds", "basecaller.lef", "basecaller.v"] + \
         [f"basecaller_{corner}.spef" for corner in CORNERS] + \
-        [f"basecaller_{corner}_{side}.lib" for corner in CORNERS for side in SIDES] + \
+        [liberty_name(mode, corner, side) for mode in MODES for corner in CORNERS for side in SIDES] + \
         [f"basecaller_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
     absent = [name for name in files if not os.path.isfile(os.path.join(views, name))
               or os.path.getsize(os.path.join(views, name)) == 0]
@@ -722,23 +729,32 @@ def main():
             if f"basecaller_{mode}_{corner}.sdc" not in absent:
                 sdcs[mode, corner] = check_sdc_budgets(tally, os.path.join(views, f"basecaller_{mode}_{corner}.sdc"),
                                                        f"{mode} {corner}", mode, ports)
-    held = set(sdcs[("func", "SS")]["case"]) if ("func", "SS") in sdcs else set()
+
+    # Hold scan_en by case analysis in func only. The shift constraints hold
+    # it at 1 too, but that stops OpenSTA passing the rising clock edge through
+    # the open clock gates, so shift is timed flat with scan_en free on its own
+    # budget, and the shift views give it setup and hold.
+    held = {"func": sdcs[("func", "SS")]["case"] if ("func", "SS") in sdcs else {}, "shift": {}}
 
     # Judge each Liberty view and the order of its corners
     slowest = {}
-    for corner in CORNERS:
+    for mode in MODES:
+        for corner in CORNERS:
+            for side in SIDES:
+                name = liberty_name(mode, corner, side)
+                if name not in absent:
+                    slowest[mode, corner, side] = check_liberty(tally, os.path.join(views, name), mode, corner, side,
+                                                                ports, held[mode])
+    for mode in MODES:
+        prefix = "Liberty" if mode == "func" else f"Liberty {mode}"
         for side in SIDES:
-            if f"basecaller_{corner}_{side}.lib" not in absent:
-                slowest[corner, side] = check_liberty(tally, os.path.join(views, f"basecaller_{corner}_{side}.lib"),
-                                                      corner, side, ports, held)
-    for side in SIDES:
-        found = [slowest.get((corner, side)) for corner in CORNERS]
-        if all(found):
-            tally.check(found[0] > found[1] > found[2], f"Liberty {side} corners",
-                        "slowest clock-to-output " + ", ".join(f"{corner} {value:.1f} ps"
-                                                               for corner, value in zip(CORNERS, found)))
-        else:
-            tally.fail(f"Liberty {side} corners", "a view has no clock-to-output arc")
+            found = [slowest.get((mode, corner, side)) for corner in CORNERS]
+            if all(found):
+                tally.check(found[0] > found[1] > found[2], f"{prefix} {side} corners",
+                            "slowest clock-to-output " + ", ".join(f"{corner} {value:.1f} ps"
+                                                                   for corner, value in zip(CORNERS, found)))
+            else:
+                tally.fail(f"{prefix} {side} corners", "a view has no clock-to-output arc")
 
     # Note whether the parasitics differ by corner
     digests = {}
@@ -794,42 +810,53 @@ def main():
                       f"sign-off chose {' '.join(chosen) or 'nothing'}")
             compare_sdc(tally, mode, corner, slacks(delivered), slacks(signoff))
 
-    # Time the ports through the early and late views in a wrapper
+    # Time the ports through the early and late views of each mode in a
+    # wrapper. The func labels carry no mode.
     wrapper = os.path.join(work, "wrapper.v")
     write_wrapper(wrapper, os.path.join(views, "basecaller.v"))
     jobs = []
-    for corner in timed:
-        lines = flat.get(f"delivered_func_{corner}")
-        if lines is None:
-            tally.fail(f"views against flat timing at {corner}", "no flat timing with the func SDC")
-            continue
-        arrivals = [line.split() for line in lines if line.startswith("views_reference")]
-        if not arrivals:
-            tally.fail(f"reference arrival at {corner}", "not printed")
-            continue
-        late, early = float(arrivals[0][1]), float(arrivals[0][2])
-        tally.say(f"{corner}: budgets count from {arrivals[0][3]}, clock at {late:.1f} ps late, {early:.1f} ps early")
-        constraints = os.path.join(work, f"wrapper_{corner}.sdc")
-        write_constraints(tally, constraints, ports, sdcs["func", corner], late, early)
-        jobs.append((f"model_{corner}", "sta", {"VIEWS_DIR": views, "VIEWS_STEP": "model", "VIEWS_CORNER": corner,
-                                                "VIEWS_WRAPPER": wrapper, "VIEWS_CONSTRAINTS": constraints}))
+    for mode in MODES:
+        prefix = "" if mode == "func" else f"{mode} "
+        for corner in timed:
+            lines = flat.get(f"delivered_{mode}_{corner}")
+            if lines is None or (mode, corner) not in sdcs:
+                tally.fail(f"{prefix}views against flat timing at {corner}", f"no flat timing with the {mode} SDC")
+                continue
+            arrivals = [line.split() for line in lines if line.startswith("views_reference")]
+            if not arrivals:
+                tally.fail(f"{prefix}reference arrival at {corner}", "not printed")
+                continue
+            late, early = float(arrivals[0][1]), float(arrivals[0][2])
+            tally.say(f"{prefix}{corner}: budgets count from {arrivals[0][3]}, clock at {late:.1f} ps late, "
+                      f"{early:.1f} ps early")
+            constraints = os.path.join(work, f"wrapper_{corner}.sdc" if mode == "func" else f"wrapper_{mode}_{corner}.sdc")
+            write_constraints(tally, constraints, ports, mode, held[mode], late, early)
+            jobs.append((f"model_{corner}" if mode == "func" else f"model_{mode}_{corner}", "sta",
+                         {"VIEWS_DIR": views, "VIEWS_STEP": "model", "VIEWS_CORNER": corner, "VIEWS_MODE": mode,
+                          "VIEWS_WRAPPER": wrapper, "VIEWS_CONSTRAINTS": constraints}))
     models = sessions(tally, work, jobs)
     ranges = {}
-    for corner in timed:
-        model = models.get(f"model_{corner}")
-        if model is None:
-            continue
-        check_quiet(tally, model, "liberty", f"Liberty {corner} early and late read")
-        check_quiet(tally, model, "link", f"wrapper links at {corner}")
-        driver = [line.split() for line in model if line.startswith("views_clock_port")]
-        if driver:
-            tally.say(f"{corner}: the driver adds {float(driver[0][1]):.2f} ps late and {float(driver[0][2]):.2f} ps "
-                      f"early at the view's clk_core, slew {float(driver[0][3]):.2f} ps")
-        ranges[corner] = compare_views(tally, corner, slacks(flat[f"delivered_func_{corner}"]), slacks(model))
-    for check in ("setup", "hold"):
-        found = [f"{corner} {ranges[corner][check][0]:+.2f} to {ranges[corner][check][1]:+.2f}"
-                 for corner in timed if ranges.get(corner) and check in ranges[corner]]
-        tally.say(f"{check}, view minus flat (ps): {', '.join(found) or 'not timed'}; tolerance {VIEW_TOLERANCE_PS:g} ps")
+    for mode in MODES:
+        prefix = "" if mode == "func" else f"{mode} "
+        for corner in timed:
+            model = models.get(f"model_{corner}" if mode == "func" else f"model_{mode}_{corner}")
+            if model is None:
+                continue
+            check_quiet(tally, model, "liberty", f"Liberty {prefix}{corner} early and late read")
+            check_quiet(tally, model, "link", f"wrapper links at {prefix}{corner}")
+            driver = [line.split() for line in model if line.startswith("views_clock_port")]
+            if driver:
+                tally.say(f"{prefix}{corner}: the driver adds {float(driver[0][1]):.2f} ps late and "
+                          f"{float(driver[0][2]):.2f} ps early at the view's clk_core, slew {float(driver[0][3]):.2f} ps")
+            ranges[mode, corner] = compare_views(tally, mode, corner, slacks(flat[f"delivered_{mode}_{corner}"]),
+                                                 slacks(model))
+    for mode in MODES:
+        prefix = "" if mode == "func" else f"{mode} "
+        for check in ("setup", "hold"):
+            found = [f"{corner} {ranges[mode, corner][check][0]:+.2f} to {ranges[mode, corner][check][1]:+.2f}"
+                     for corner in timed if ranges.get((mode, corner)) and check in ranges[mode, corner]]
+            tally.say(f"{prefix}{check}, view minus flat (ps): {', '.join(found) or 'not timed'}; "
+                      f"tolerance {VIEW_TOLERANCE_PS:g} ps")
     tally.finish()
 
 

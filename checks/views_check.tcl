@@ -78,6 +78,13 @@ if {$step eq "flat"} {
   }
   puts "views_end sdc"
 
+  # Free scan_en in shift. Held at 1, it stops OpenSTA passing the rising
+  # clock edge through the open clock gates, so the gated registers and the
+  # ends of the chains would go untimed. Free, it is timed on its own budget.
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+  }
+
   # Give the arrival at the register that the port budgets count from. Time
   # the design first, since sta crashes on an arrival asked for before.
   report_worst_slack -max
@@ -91,13 +98,14 @@ if {$step eq "flat"} {
   report_port_slacks
 }
 
-# Time the ports through the corner's early and late Liberty views in a
-# wrapper
+# Time the ports through the early and late Liberty views of the mode at
+# the corner in a wrapper
 if {$step eq "model"} {
   read_corner_libs $corner
+  set view [expr {$::env(VIEWS_MODE) eq "func" ? "basecaller_$corner" : "basecaller_${corner}_$::env(VIEWS_MODE)"}]
   puts "views_begin liberty"
-  read_liberty -max $view_dir/basecaller_${corner}_late.lib
-  read_liberty -min $view_dir/basecaller_${corner}_early.lib
+  read_liberty -max $view_dir/${view}_late.lib
+  read_liberty -min $view_dir/${view}_early.lib
   puts "views_end liberty"
   read_verilog $::env(VIEWS_WRAPPER)
   puts "views_begin link"

@@ -518,12 +518,18 @@ clock is stopped or runs at the shift period.
 Views
 -----
 
-``make views`` writes the hand-off views from the final database. One
-session writes the LEF, the netlist, the GDS and the parasitics. Then each
-corner's Liberty views and each mode and corner's SDC are written in a
-session of their own, which reads that corner's Liberty alone. The views of
-run handoff were written by ``make views`` of commit d19f2ec from its final
-database, and the views check read them back and passed 61 of 61 items.
+``make views`` writes the hand-off views from the final database. One session
+writes the LEF, the netlist, the GDS and the parasitics. Then the Liberty
+views of each mode and corner and the SDC of each mode and corner are written
+in a session of their own, which reads that corner's Liberty alone. The views
+of run handoff were written by ``make views`` of commit d19f2ec from its final
+database, and the views check read them back and passed 61 of 61 items. The
+shift Liberty views were added afterwards. ``make views`` wrote them, with the
+func views and the SDC again, from the same final database of run handoff, and
+the views check then passed 84 of 84 items. The func Liberty views of that run
+are the same files, byte for byte. With three sessions at a time on one thread
+each, ``make views`` took 30 minutes, check included. Set ``VIEWS_JOBS=6`` to
+write the six Liberty sessions at once (about 2.5 GB of memory each).
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -540,6 +546,11 @@ database, and the views check read them back and passed 61 of 61 items.
      - SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C
      - Port timing of func mode from flat timing on the corner's SPEF, with
        the block's clock tree and its 5% OCV inside every arc
+   * - ``basecaller_<corner>_shift_early.lib``,
+       ``basecaller_<corner>_shift_late.lib``
+     - SS, TT, FF as above
+     - Port timing of shift mode, made in the same way at the 10 ns test
+       clock, with setup and hold on ``scan_en``
    * - ``basecaller_<corner>.spef``
      - one RC set
      - The same nominal parasitics in all three files (see below)
@@ -561,13 +572,32 @@ database, and the views check read them back and passed 61 of 61 items.
 Reading the Liberty views
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Read both views of a corner, the early one for hold and the late one for
-setup:
+Read the views of the mode that you time, both views of the corner, the
+early one for hold and the late one for setup:
+
+.. list-table:: Liberty views by mode
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Mode
+     - Setup (``read_liberty -max``)
+     - Hold (``read_liberty -min``)
+   * - func
+     - ``basecaller_<corner>_late.lib``
+     - ``basecaller_<corner>_early.lib``
+   * - shift
+     - ``basecaller_<corner>_shift_late.lib``
+     - ``basecaller_<corner>_shift_early.lib``
+
+For func at SS, for example:
 
 .. code-block:: tcl
 
    read_liberty -max basecaller_SS_late.lib
    read_liberty -min basecaller_SS_early.lib
+
+Both modes' views describe the same cell, ``basecaller``, with the same pins,
+so your netlist stays the same when you change mode.
 
 Every arc starts at the ``clk_core`` pin and already contains the block's
 clock tree and its OCV derates (5%, and 10% on the SRAMs). Set the derate of
@@ -584,12 +614,30 @@ clock pin's slew and its own slew. Each output carries the clock-to-output
 delay and slew over the clock pin's slew and its load, and ``rst_n`` carries
 a combinational arc to ``rec_ready`` and ``call_valid``. The early view holds
 the shortest delays and the late view the longest, and both hold the same
-constraints. ``scan_en`` has no arcs, because func holds it at 0, and shift is
-not modelled. The pin capacitance of each input is the load of its net inside
+constraints. The pin capacitance of each input is the load of its net inside
 the block, 6.2 fF on ``clk_core`` and 0.6 to 1.7 fF on the others at SS.
 
+In the func views ``scan_en`` has no arcs, because func holds it at 0. In the
+shift views it has a setup and a hold constraint to ``clk_core``, which cover
+the SE pin of every flop and the test enable of every clock gate. At SS they
+are 1,210 to 1,269 ps of setup and 280 to 294 ps of hold over the grid,
+because ``scan_en`` drives a large tree. The scan inputs are constrained at
+the first flop of their chain and the scan outputs are timed from the last.
+The other ports keep the arcs that they have in func, timed at the 10 ns
+clock.
+
+The shift SDC holds ``scan_en`` at 1, as sign-off does. With that constant
+and the kit's model of the clock gate, OpenSTA passes no rising clock edge
+through the open clock gates, so flat timing of the block leaves every gated
+register untimed, the ends of every chain among them. The shift views are therefore made, and checked, with
+``scan_en`` free on its budget of 2,000 ps. Inside the view the clock gates
+play no part, so a top that holds ``scan_en`` at 1 still times every other
+shift arc. Remove that case analysis if you want the ``scan_en`` arcs
+themselves timed.
+
 The grid of each corner contains the slews that the specification's driver
-(BUFx4) gives on these pins and the loads of 4 and 12 fF:
+(BUFx4) gives on these pins and the loads of 4 and 12 fF. The shift views
+use the same grid:
 
 .. list-table:: Characterisation grid
    :header-rows: 1
@@ -671,6 +719,33 @@ better through the views at SS (flat +90.8 ps) and whose setup reads 0.30 ps
 worse. In the views of release 1.0 the same comparison read hold up to 82.7 ps
 and setup up to 42.7 ps better than flat timing.
 
+For shift, the views check times the shift views against flat timing with
+the shift SDC and ``scan_en`` free, in the same way and with the same limit
+of 2 ps. On the views that ``make views`` wrote from the final database of
+run handoff, it measured these differences over all 118 ports that carry
+arcs in shift, ``scan_en`` included:
+
+.. list-table:: Shift Liberty views against flat timing, run handoff database (ps)
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Corner
+     - Setup, view minus flat
+     - Hold, view minus flat
+   * - SS
+     - -0.30 to 0.00
+     - 0.00 to +0.61
+   * - TT
+     - -0.27 to 0.00
+     - 0.00 to +0.44
+   * - FF
+     - -0.23 to 0.00
+     - 0.00 to +0.33
+
+The ranges are those of func, with the largest differences again on
+``rec_data[19]`` (``rec_data[16]`` for hold at TT), because the scan ports
+and ``scan_en`` lie well inside them.
+
 Constraints
 ~~~~~~~~~~~
 
@@ -679,7 +754,10 @@ register nearest that mean differs between corners. Use the SDC of the mode
 and corner that you time, after reading that corner's SPEF. The views check
 times every port flat with each of the six files and with the sign-off
 constraints, and in run handoff they agreed within 0.01 ps at every corner in
-both modes, with the same reference register as sign-off.
+both modes, with the same reference register as sign-off. In shift both are
+timed with ``scan_en`` free (see Reading the Liberty views), and on the views
+written later from the same database they again agreed within 0.01 ps over
+236 port paths at each corner.
 
 .. list-table:: Reference register of the port budgets, run handoff
    :header-rows: 1

@@ -1,8 +1,8 @@
-# Port timing views of one corner
+# Port timing views of one corner and mode
 
 # The caller has read the corner's Liberty, the database and the corner's
-# SPEF, and sets corner and view_dir.
-set period 1111
+# SPEF, and sets corner, mode and view_dir.
+set period [dict get {func 1111 shift 10000} $mode]
 set clock_name clk_core
 set liberty_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
@@ -22,14 +22,20 @@ set_timing_derate -late -net_delay $late_derate
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
-# Hold scan_en low as in func, which these views model
-set_case_analysis 0 [get_ports scan_en]
+# Hold scan_en low in func. In shift leave it free, so that it gets its
+# setup and hold at the SE pins and the clock gates. Held at 1, it would
+# stop OpenSTA passing the rising clock edge through the clock gates and
+# leave the gated registers untimed, the ends of every chain among them.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # Sort the ports
 set inputs {}
 foreach port [all_inputs] {
-  if {[get_full_name $port] ni [list $clock_name scan_en]} {
-    lappend inputs [get_full_name $port]
+  set name [get_full_name $port]
+  if {$name ne $clock_name && !($name eq "scan_en" && $mode eq "func")} {
+    lappend inputs $name
   }
 }
 set outputs {}
@@ -64,7 +70,7 @@ foreach driver $clock_drivers {
   lappend probes [list $driver [dict get $loads $clock_name]]
 }
 lappend probes [list $data_driver [lindex $data_loads 0]] [list $data_driver [lindex $data_loads end]]
-set probe_dir [file join [file dirname $view_dir] driver_probe_$corner]
+set probe_dir [file join [file dirname $view_dir] driver_probe_${corner}_$mode]
 file mkdir $probe_dir
 set handle [open $probe_dir/drivers.v w]
 set indices [lsearch -all $probes *]
@@ -119,7 +125,7 @@ set data_low [tcl::mathfunc::min {*}[lrange [dict get $measured 3] 0 1]]
 set data_high [tcl::mathfunc::max {*}[lrange [dict get $measured 4] 0 1]]
 set data_slews [list [rounded $data_low] [rounded $data_high] [rounded [expr {2 * $data_high}]]]
 set output_loads {4 12 24}
-puts "characterise: clock drivers [lmap point $clock_points {lindex $point 0}], slews $clock_slews ps, data slews $data_slews ps, loads $output_loads fF"
+puts "characterise: $mode at $corner, clock drivers [lmap point $clock_points {lindex $point 0}], slews $clock_slews ps, data slews $data_slews ps, loads $output_loads fF"
 
 # Return the slack of the worst path, or nothing
 proc worst_slack {args} {
@@ -148,6 +154,7 @@ puts "characterise: combinational arcs [dict size $combinational] inputs, [dict 
 # The SPEF is read again before each new load, because sta keeps the output
 # nets' reduced parasitics of the load that it timed first.
 set table [dict create]
+set start [clock seconds]
 foreach load_index {0 1 2} load $output_loads {
   if {$load_index > 0} {
     read_spef $view_dir/basecaller_$corner.spef
@@ -187,7 +194,7 @@ foreach load_index {0 1 2} load $output_loads {
         }
       }
     }
-    puts "characterise: timed $clock_driver on the clock ($clock_slew ps), data slew [lindex $data_slews $data_index] ps, load $load fF"
+    puts "characterise: timed $clock_driver on the clock ($clock_slew ps), data slew [lindex $data_slews $data_index] ps, load $load fF, [expr {[clock seconds] - $start}] s"
   }
 
   # Time the combinational arcs at this load over the data slews
@@ -251,15 +258,17 @@ foreach name [concat $clock_name scan_en $inputs $outputs] {
 }
 
 # Write the early and the late view. Both carry the same setup and hold,
-# and they differ in the delays to the outputs.
+# and they differ in the delays to the outputs. The func views keep their
+# names, and the shift views carry the mode in theirs.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set area [expr {double([$die dx]) * [$die dy] / $micron / $micron}]
+set view_name [expr {$mode eq "func" ? "basecaller_$corner" : "basecaller_${corner}_$mode"}]
 foreach side {early late} {
-  set path $view_dir/basecaller_${corner}_$side.lib
+  set path $view_dir/${view_name}_$side.lib
   set handle [open $path w]
-  puts $handle "library (basecaller_${corner}_$side) {"
+  puts $handle "library (${view_name}_$side) {"
   puts $handle "  delay_model : table_lookup;"
   puts $handle "  time_unit : \"1ps\";"
   puts $handle "  voltage_unit : \"1V\";"
@@ -315,10 +324,12 @@ foreach side {early late} {
   puts $handle "      clock : true;"
   puts $handle "      capacitance : [format %.4f [dict get $loads $clock_name]];"
   puts $handle "    }"
-  puts $handle "    pin (scan_en) {"
-  puts $handle "      direction : input;"
-  puts $handle "      capacitance : [format %.4f [net_load scan_en]];"
-  puts $handle "    }"
+  if {"scan_en" ni $inputs} {
+    puts $handle "    pin (scan_en) {"
+    puts $handle "      direction : input;"
+    puts $handle "      capacitance : [format %.4f [net_load scan_en]];"
+    puts $handle "    }"
+  }
 
   # Write each bus and each single port, with its arcs
   set written {}

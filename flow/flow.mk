@@ -174,24 +174,28 @@ flow-stage-report:
 	exit $$status
 
 # Write the hand-off views, then read them back as an integrator would.
-# One session writes the LEF, netlist, GDS and SPEF. Then each corner's
-# Liberty views and each mode and corner's SDC get a session of their own,
-# three at a time on one thread each. VIEWS_SOURCE holds the final database
-# and GDS; the views, their logs and the check's work go under VIEWS_BUILD.
+# One session writes the LEF, netlist, GDS and SPEF. Then the Liberty views
+# of each mode and corner and the SDC of each mode and corner get a session
+# of their own, VIEWS_JOBS at a time on one thread each, the long Liberty
+# sessions first. VIEWS_SOURCE holds the final database and GDS; the views,
+# their logs and the check's work go under VIEWS_BUILD.
 VIEWS_SOURCE = $(FLOW_BUILD)
 VIEWS_BUILD = $(FLOW_BUILD)
 VIEWS_DIR = $(VIEWS_BUILD)/views
 VIEWS_ENV = VIEW_SOURCE=$(VIEWS_SOURCE) VIEW_DIR=$(VIEWS_DIR)
-VIEWS_SESSIONS = SS:none TT:none FF:none func:SS func:TT func:FF shift:SS shift:TT shift:FF
+VIEWS_JOBS = 3
+VIEWS_SESSIONS = $(foreach corner,SS TT FF,liberty:shift:$(corner) liberty:func:$(corner)) \
+  $(foreach mode,func shift,$(foreach corner,SS TT FF,sdc:$(mode):$(corner)))
 .PHONY: views
 views:
 	@test -f $(VIEWS_SOURCE)/final.odb -a -f $(VIEWS_SOURCE)/final.gds || { echo "views: no final database or GDS in $(VIEWS_SOURCE); run the routing stages first"; exit 1; }
 	mkdir -p $(VIEWS_BUILD)/logs
 	$(VIEWS_ENV) VIEW_THREADS=2 openroad -no_init -threads 2 -exit -log $(VIEWS_BUILD)/logs/7_views.log flow/views.tcl
-	printf '%s\n' $(VIEWS_SESSIONS) | xargs -P 3 -I @ sh -c '\
-	  session=@; first=$${session%:*}; second=$${session#*:}; \
-	  if [ $$second = none ]; then corner=$$first; mode=; else corner=$$second; mode=$$first; fi; \
-	  $(VIEWS_ENV) VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_THREADS=1 openroad -no_init -threads 1 -exit \
-	    -log $(VIEWS_BUILD)/logs/7_views_$$first$${mode:+_$$corner}.log flow/views.tcl > /dev/null \
-	  && echo "views: $$session written" || { echo "views: $$session failed, see $(VIEWS_BUILD)/logs"; exit 1; }'
+	printf '%s\n' $(VIEWS_SESSIONS) | xargs -P $(VIEWS_JOBS) -I @ sh -c '\
+	  session=@; output=$${session%%:*}; rest=$${session#*:}; mode=$${rest%:*}; corner=$${rest#*:}; \
+	  if [ $$output = sdc ]; then log=7_views_$${mode}_$$corner; \
+	  elif [ $$mode = func ]; then log=7_views_$$corner; else log=7_views_$${corner}_$$mode; fi; \
+	  $(VIEWS_ENV) VIEW_OUTPUT=$$output VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_THREADS=1 openroad -no_init -threads 1 -exit \
+	    -log $(VIEWS_BUILD)/logs/$$log.log flow/views.tcl > /dev/null \
+	  && echo "views: $$session written" || { echo "views: $$session failed, see $(VIEWS_BUILD)/logs/$$log.log"; exit 1; }'
 	python3 checks/views_check.py $(VIEWS_DIR) --build $(VIEWS_BUILD)/views_check

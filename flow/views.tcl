@@ -1,12 +1,13 @@
 # Hand-off views
 
 set source_dir [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "build/flow"}]
-set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$source_dir/views"}]
+set view_dir [file normalize [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$source_dir/views"}]]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : ""}]
-set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : ""}]
-if {$mode ne "" && $corner eq ""} {
-  error "views: VIEW_MODE needs a VIEW_CORNER"
+set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
+set output [expr {[info exists ::env(VIEW_OUTPUT)] ? $::env(VIEW_OUTPUT) : "liberty"}]
+if {$mode ni {func shift} || $output ni {liberty sdc}} {
+  error "views: unknown mode $mode or output $output"
 }
 file mkdir $view_dir
 set_thread_count [expr {[info exists ::env(VIEW_THREADS)] ? $::env(VIEW_THREADS) : 2}]
@@ -46,10 +47,16 @@ if {$corner eq ""} {
   if {$models != 1} {
     error "views: $rules holds $models extraction corners; give each kit corner its own"
   }
+
+  # Extract in the build folder, because the extractor leaves a file of
+  # total capacitances in the working folder.
   source $platform_dir/setRC.tcl
+  set here [pwd]
+  cd [file dirname $view_dir]
   extract_parasitics -ext_model_file $rules
   write_spef $view_dir/basecaller_SS.spef
   file delete basecaller.totCap
+  cd $here
   foreach other {TT FF} {
     file copy -force $view_dir/basecaller_SS.spef $view_dir/basecaller_$other.spef
   }
@@ -61,7 +68,7 @@ read_spef $view_dir/basecaller_$corner.spef
 # Write the SDC of one mode at one corner. The port budgets count from the
 # register nearest the mean clock arrival of this corner, so each corner
 # gets its own file, written as sign-off reads the constraints.
-if {$mode ne ""} {
+if {$output eq "sdc"} {
   set ::SIGNOFF_MODE $mode
   set ::clock_tree_built 1
   read_sdc flow/basecaller.sdc
@@ -70,5 +77,5 @@ if {$mode ne ""} {
   exit
 }
 
-# Write the early and late Liberty views of the corner
+# Write the early and late Liberty views of the mode at the corner
 source flow/characterise.tcl

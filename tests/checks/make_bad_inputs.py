@@ -12,6 +12,7 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 HERE = os.path.dirname(os.path.abspath(__file__))
 BROKEN_CHAIN = 3
 FAST_ARC_PORT = "call_data[18]"
+FAST_SHIFT_ARC_PORT = "scan_out[5]"
 MOVED_PIN = "rec_valid"
 
 
@@ -98,10 +99,9 @@ def link_views(arguments, changed):
     return [(os.path.join(arguments.source, name), os.path.join(arguments.output, name)) for name in changed]
 
 
-# Make one clock-to-output arc of the late SS view 20 ps too fast
-def views_fast_arc(arguments):
-    port = FAST_ARC_PORT
-    [(source, target)] = link_views(arguments, ["basecaller_SS_late.lib"])
+# Make one clock-to-output arc of a late SS view 20 ps too fast
+def views_fast_arc(arguments, view, port):
+    [(source, target)] = link_views(arguments, [view])
     lines = open(source).read().split("\n")
     start = [line.strip() for line in lines].index(f'pin ("{port}") {{')
     depth = 0
@@ -154,7 +154,8 @@ def idle_as_load(arguments):
 def main():
     parser = argparse.ArgumentParser(description="Make the bad inputs of the project's own checks")
     parser.add_argument("kind", choices=["broken-chain", "no-reset", "slvt", "narrow-core", "late-clock", "idle-as-load", "views-no-port",
-                                                 "views-fast-arc", "views-swapped-sdc", "moved-pin"])
+                                                 "views-fast-arc", "views-fast-shift-arc", "views-swapped-sdc",
+                                                 "moved-pin"])
     parser.add_argument("source")
     parser.add_argument("output")
     parser.add_argument("--chains", default="build/flow/scan_chains.txt")
@@ -175,7 +176,9 @@ def main():
     elif arguments.kind == "views-no-port":
         views_without_port(arguments)
     elif arguments.kind == "views-fast-arc":
-        views_fast_arc(arguments)
+        views_fast_arc(arguments, "basecaller_SS_late.lib", FAST_ARC_PORT)
+    elif arguments.kind == "views-fast-shift-arc":
+        views_fast_arc(arguments, "basecaller_SS_shift_late.lib", FAST_SHIFT_ARC_PORT)
     elif arguments.kind == "views-swapped-sdc":
         views_swapped_sdc(arguments)
     elif arguments.kind == "moved-pin":

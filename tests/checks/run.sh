@@ -145,6 +145,13 @@ if make_input "views with a fast arc" python3 tests/checks/make_bad_inputs.py vi
     python3 checks/views_check.py "$bad/views_fast_arc" --pin-plan "$pin_plan" --corners SS --build "$bad/views_check_fast_arc"
 fi
 
+# Views: one scan output's clock-to-output arc of the late SS shift Liberty 20 ps too fast
+if make_input "shift views with a fast arc" python3 tests/checks/make_bad_inputs.py views-fast-shift-arc \
+    "$views" "$bad/views_fast_shift_arc"; then
+  expect_failure views_check_fast_shift_arc "^views_check: FAIL shift views against flat timing at SS: .*scan_out\[5\] setup" \
+    python3 checks/views_check.py "$bad/views_fast_shift_arc" --pin-plan "$pin_plan" --corners SS --build "$bad/views_check_fast_shift_arc"
+fi
+
 # Views: the func SDC of SS delivered as that of FF
 if make_input "views with a swapped SDC" python3 tests/checks/make_bad_inputs.py views-swapped-sdc \
     "$views" "$bad/views_swapped_sdc"; then
