@@ -35,6 +35,9 @@ pin_plan_nw         2026-12-26 128fea8 clock     -53.1  -190.9  +13.4           
 pin_plan_x90        2026-12-26 128fea8 clock     -53.1  -194.0  +13.4                   14,715
 pin_plan_x110       2026-12-26 128fea8 clock     -52.4  -179.7  +13.4                   14,714
 handoff             2026-12-26 d19f2ec final     +14.0  0.0     +11.7    0        0     14,762
+restitch            2026-12-26 fa01cc3 global    +15.2  0.0     +9.7     0              14,640
+restitch_m14        2026-12-26 fa01cc3 clock     -11.1  -139.2  +13.1                   14,601
+restitch_cost       2026-12-26 0b38c0b clock     -10.5  -151.2  +10.1                   14,591
 =================== ========== ======= ========= ====== ======= ======== ======== ===== =========
 
 The records are ``place_trial.rst`` for the placement runs,
@@ -49,7 +52,12 @@ release, views and power excerpts in ``closure_excerpts.txt``, ``pin_plan.rst``
 for the trials of the clock and reset pins, which ran from the work tree of
 128fea8 with other pin plans, ``handoff.rst`` for the run of release 1.1,
 built from a clean checkout of 128fea8 and finished by d19f2ec in the same
-build folder, with excerpts in ``handoff_excerpts.txt``, ``grt_layers.rst`` for the
+build folder, with excerpts in ``handoff_excerpts.txt``, ``cell_purpose.rst``
+for the inserted cells of run handoff sorted by purpose, ``restitch.rst`` for
+the trials of the scan stitch after the tree, which started from run
+handoff's placement, ``restitch`` and ``restitch_m14`` with the work tree of
+fa01cc3 and the first stitch cost, ``restitch_cost`` with the stitch of
+0b38c0b, ``grt_layers.rst`` for the
 global route and ``route_first.rst`` for the detailed route and the final
 database, timed on its extracted SPEF. ``pdn_m8_m9.rst`` records the grid on
 M8 and M9, placed on the floorplan of ``place_select_w11`` with that run's
