@@ -9,7 +9,7 @@ functional mode and 10 ns in scan shift, with the detector on the same clock,
 so records cross without a synchronizer. What the block does at its ports is
 given in the interface specification.
 
-Every figure here comes from run handoff (commit 128fea8, release 1.1), one
+Every figure here comes from run recovery (commit 8ba13a1, release 1.2), one
 ``make signoff`` from a clean checkout with an empty build folder, from its
 final database with extracted parasitics, and from the hand-off views written
 from that database (see Views). The timing figures use the sign-off
@@ -21,7 +21,7 @@ on the outputs. The sign-off command ended that run with this verdict::
 The own checks of the run ended with ``7 passed, 0 failed``. One of them holds the clock
 skew over the ACS metric registers to the budgets that the plan derives
 (section Clock skew budget of the ACS loop), 38.5 ps at SS and 46.3 ps at
-FF, and run handoff measured 22.9 ps and 16.7 ps. That skew stays
+FF, and run recovery measured 23.2 ps and 16.0 ps. That skew stays
 inside the block and does not change anything described here.
 
 Outline and ports
@@ -218,7 +218,7 @@ reaches 5,209 flops and the seven SRAM clock pins. The insertion delay below run
 late arrival with OCV, as the sign-off measures it, with a BUFx4 driving the
 pin.
 
-.. list-table:: Insertion delay from the clk_core pin, run handoff (ps)
+.. list-table:: Insertion delay from the clk_core pin, run recovery (ps)
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -227,43 +227,43 @@ pin.
      - TT 0.70 V 25 C
      - FF 0.77 V 0 C
    * - Flops, mean (5,209 pins)
-     - 388.1
-     - 294.4
-     - 241.4
+     - 388.2
+     - 294.6
+     - 241.5
    * - Flops, min to max
-     - 297.5 to 429.0
-     - 222.2 to 321.8
-     - 180.3 to 261.7
+     - 295.7 to 429.1
+     - 220.9 to 321.8
+     - 179.4 to 261.6
    * - Flops, spread
-     - 131.5
-     - 99.6
-     - 81.3
+     - 133.4
+     - 100.8
+     - 82.2
    * - Port registers, mean (203 flops)
-     - 420.2
-     - 316.5
-     - 258.1
+     - 419.8
+     - 316.0
+     - 257.7
    * - Port registers, from the flop mean
-     - +22.5 to +40.0
-     - +12.9 to +27.1
-     - +7.8 to +20.2
+     - +21.9 to +39.7
+     - +12.2 to +26.6
+     - +7.2 to +19.8
    * - SRAM clock pins (7)
-     - 295.6 to 347.2
-     - 218.6 to 256.5
-     - 175.2 to 207.9
+     - 294.5 to 344.6
+     - 217.9 to 255.2
+     - 174.7 to 207.1
    * - Slew at the pin behind BUFx4
-     - 28.3
-     - 19.6
-     - 15.1
+     - 28.6
+     - 19.8
+     - 15.3
 
 The port registers are the flops that the record and call ports reach through
 logic alone. The sign-off command checks them too, counting 220 registers,
-and found the worst within 40.0 ps (SS), 27.1 ps (TT) and 20.2 ps (FF) of the
+and found the worst within 39.7 ps (SS), 26.6 ps (TT) and 19.8 ps (FF) of the
 mean, against its limit of 55.6 ps (5% of the period). It found the clock pin
-slew of every flop at 30.3 ps or less at TT.
+slew of every flop at 30.4 ps or less at TT.
 
 The block's port budgets count from the mean flop arrival, not from the
 ``clk_core`` pin. Balance the top's tree so that the mean arrival inside the
-block (388.1 ps behind the pin at SS) lines up with the clock at the
+block (388.2 ps behind the pin at SS) lines up with the clock at the
 detector's registers and at the read buffer. In other words, treat the pin as
 a sink with that insertion delay. The Liberty views carry no clock tree path
 arcs, so where your clock tree tool reads the insertion delay of a block from
@@ -306,19 +306,19 @@ Drive ``rst_n`` from a register on ``clk_core`` near the east edge. The
 constraints give it 180 ps of input delay after the mean clock arrival. The
 AND of ``call_valid`` stands by the egress registers near the middle of the
 die, so the raw ``rst_n`` runs in to the middle and back out to
-``call_valid``, and that path has +54.6 ps of setup slack at SS in run
-handoff.
+``call_valid``, and that path has +79.1 ps of setup slack at SS in run
+recovery.
 
 Timing at the boundary
 ----------------------
 
 The slacks below are the worst paths of each port group in functional mode,
 with the external delays of the constraints (0 for every minimum delay), in
-run handoff. They are the margins that the block leaves you. A top that
+run recovery. They are the margins that the block leaves you. A top that
 takes more than its budget, or that clocks the detector or the read buffer
 away from the block's mean arrival, spends them.
 
-.. list-table:: Worst slack of the port paths, func mode, run handoff (ps)
+.. list-table:: Worst slack of the port paths, func mode, run recovery (ps)
    :header-rows: 1
    :widths: 22 14 13 13 13 13 12
 
@@ -331,59 +331,59 @@ away from the block's mean arrival, spends them.
      - Hold FF
    * - ``rec_valid``, ``rec_data``
      - 445 in
-     - +145.4
-     - +285.9
-     - +365.6
-     - +64.7 / +41.6
-     - +22.2
+     - +147.7
+     - +287.3
+     - +366.5
+     - +65.6 / +41.6
+     - +22.9
    * - ``rec_ready``
      - 500 out
      - +158.7
      - +217.7
-     - +253.1
-     - +149.8 / +99.3
-     - +70.5
+     - +253.0
+     - +152.0 / +100.8
+     - +71.4
    * - ``call_ready``
      - 555 in
-     - +43.5
-     - +180.6
-     - +253.9
-     - +67.8 / +48.6
-     - +32.6
+     - +45.1
+     - +180.4
+     - +254.8
+     - +68.4 / +48.8
+     - +33.1
    * - ``call_valid``, ``call_data``
      - 610 out
-     - +54.6
-     - +105.3
-     - +134.2
-     - +163.0 / +119.3
-     - +97.0
+     - +79.1
+     - +128.2
+     - +156.5
+     - +142.3 / +101.9
+     - +80.1
    * - ``rst_n``
      - 180 in
-     - +54.6
-     - +105.3
-     - +134.2
-     - +42.1 / +37.1
-     - +31.3
+     - +79.1
+     - +128.2
+     - +156.5
+     - +42.3 / +37.1
+     - +31.5
    * - ``scan_in``
      - 222 in
-     - +628.0
-     - +698.6
-     - +737.2
-     - +29.5 / +19.3
-     - +11.7
+     - +620.7
+     - +695.1
+     - +735.9
+     - +39.1 / +28.8
+     - +13.6
    * - ``scan_out``
      - 222 out
-     - +532.6
-     - +607.0
-     - +651.6
-     - +111.7 / +74.7
-     - +53.2
+     - +532.7
+     - +607.8
+     - +652.1
+     - +192.5 / +132.4
+     - +98.0
 
 The worst record input path runs from ``rec_valid`` to the enable of the
 ingress clock gate. The worst call output path is the raw ``rst_n`` to
-``call_valid``. The hold margin of ``scan_in`` (+11.7 ps at FF, from
+``call_valid``. The hold margin of ``scan_in`` (+13.6 ps at FF, from
 ``scan_in[7]`` into the scan input of a traceback register) is the thinnest,
-then that of ``rec_valid`` and ``rec_data`` (+22.2 ps), so you must not drive
+then that of ``rec_valid`` and ``rec_data`` (+22.9 ps), so you must not drive
 these ports from a register clocked earlier than the block's mean arrival.
 The Liberty views give these margins within 2 ps (see Views), so you can time
 the boundary with them or flat. Paths that touch the SRAMs are estimates (see
@@ -397,7 +397,7 @@ They run north to south, VDD from y 1.071 to 169.029 um and VSS from y 1.040
 to 169.060 um, 1.0 um wide, each net at a pitch of 5.4 um, with VDD and VSS
 interleaved 2.7 um apart.
 
-.. list-table:: Supply pins, run handoff
+.. list-table:: Supply pins, run recovery
    :header-rows: 1
    :widths: 14 12 37 37
 
@@ -419,12 +419,12 @@ whole outline (see Routing and keep-outs), so your grid must land on the
 straps from above, through V9 from the Pad layer.
 
 The sign-off solved the static drop on the final database at TT with the
-workload's activity (69.41 mW, about 99 mA a rail at 0.7 V), with ideal
+workload's activity (69.36 mW, about 99 mA a rail at 0.7 V), with ideal
 supplies at the M9 straps. The specification allows 2.5% on each rail for the
 whole path from the supply to the cells, and the drops of the levels add. The
 top may therefore take what the block leaves.
 
-.. list-table:: Static drop budget, TT, workload activity, run handoff
+.. list-table:: Static drop budget, TT, workload activity, run recovery
    :header-rows: 1
    :widths: 20 26 27 27
 
@@ -433,18 +433,18 @@ top may therefore take what the block leaves.
      - Share left to the top
      - At 0.7 V
    * - VDD
-     - 0.568% (3.98 mV)
-     - 1.932%
-     - 13.5 mV
+     - 0.559% (3.91 mV)
+     - 1.941%
+     - 13.6 mV
    * - VSS
-     - 0.787% (5.51 mV)
-     - 1.713%
+     - 0.781% (5.47 mV)
+     - 1.719%
      - 12.0 mV
 
 The SRAM powers in these figures are the specification's estimates (2.0 mW
 for each 256x128, 1.6 mW for each 64x256 and 1.2 mW for each 256x32 macro),
 so the drop is an estimate too. The power reports that ``make power`` writes
-from the final database of run handoff give 69.27 mW at TT and 62.67 mW at SS
+from the final database of run recovery give 69.22 mW at TT and 62.63 mW at SS
 over the workload, and 12.60 mW at TT with the clock running and no records,
 of which 12.10 mW is SRAM power.
 
@@ -473,7 +473,7 @@ to ``scan_out[i]``. The flops of the kit have only a QN output, so the data
 is inverted at each flop. A chain of even length returns the pattern as it
 was shifted in, and one of odd length returns it inverted.
 
-.. list-table:: Scan chains, run handoff
+.. list-table:: Scan chains, run recovery
    :header-rows: 1
    :widths: 20 20 60
 
@@ -507,10 +507,10 @@ was shifted in, and one of odd length returns it inverted.
        gate, so every region is clocked while the chains shift. The scan
        ports and ``scan_en`` get 2,000 ps on each side.
 
-In shift at SS, the sign-off of run handoff found +7,739 ps of setup
+In shift at SS, the sign-off of run recovery found +7,732 ps of setup
 slack from the scan inputs and +7,644 ps to the scan outputs, and its
-worst hold (+21.4 ps) lies between two flops of a chain. The
-``scan_en`` tree to every SE pin leaves +6,272.9 ps of setup at SS in shift
+worst hold (+27.3 ps) lies between two flops of a chain. The
+``scan_en`` tree to every SE pin leaves +6,281.6 ps of setup at SS in shift
 (final stage report of the run). The constraints time ``scan_en`` only as a
 constant 0 in func and as a 10 ns input in shift, so change it only while the
 clock is stopped or runs at the shift period.
@@ -522,13 +522,10 @@ Views
 writes the LEF, the netlist, the GDS and the parasitics. Then the Liberty
 views of each mode and corner and the SDC of each mode and corner are written
 in a session of their own, which reads that corner's Liberty alone. The views
-of run handoff were written by ``make views`` of commit d19f2ec from its final
-database, and the views check read them back and passed 61 of 61 items. The
-shift Liberty views were added afterwards. ``make views`` wrote them, with the
-func views and the SDC again, from the same final database of run handoff, and
-the views check then passed 84 of 84 items. The func Liberty views of that run
-are the same files, byte for byte. With three sessions at a time on one thread
-each, ``make views`` took 30 minutes, check included. Set ``VIEWS_JOBS=6`` to
+of run recovery were written by ``make views`` of commit 8ba13a1 from its final
+database, beside the sign-off command, and the views check read them back and
+passed 84 of 84 items. With three sessions at a time on one thread each,
+``make views`` takes about 30 minutes, check included. Set ``VIEWS_JOBS=6`` to
 write the six Liberty sessions at once (about 2.5 GB of memory each).
 
 .. list-table:: Hand-off views
@@ -694,10 +691,10 @@ with the length of the net from the pin to the block's input buffer, so the
 limit of 2 ps leaves room for a pin plan with port nets up to about twice as
 long.
 
-The views check of run handoff measured these differences of slack, the
+The views check of run recovery measured these differences of slack, the
 view's less the flat one, over all 117 ports that carry arcs:
 
-.. list-table:: Liberty views against flat timing, run handoff (ps)
+.. list-table:: Liberty views against flat timing, run recovery (ps)
    :header-rows: 1
    :widths: 20 40 40
 
@@ -705,27 +702,26 @@ view's less the flat one, over all 117 ports that carry arcs:
      - Setup, view minus flat
      - Hold, view minus flat
    * - SS
-     - -0.30 to 0.00
-     - 0.00 to +0.61
+     - -0.29 to 0.00
+     - 0.00 to +0.59
    * - TT
-     - -0.27 to 0.00
-     - 0.00 to +0.44
+     - -0.26 to 0.00
+     - 0.00 to +0.42
    * - FF
-     - -0.23 to 0.00
-     - 0.00 to +0.33
+     - -0.22 to 0.00
+     - 0.00 to +0.32
 
-The largest differences are on ``rec_data[19]``, whose hold reads 0.61 ps
-better through the views at SS (flat +90.8 ps) and whose setup reads 0.30 ps
+The largest differences are on ``rec_data[51]``, whose hold reads 0.59 ps
+better through the views at SS (flat +100.3 ps) and whose setup reads 0.29 ps
 worse. In the views of release 1.0 the same comparison read hold up to 82.7 ps
 and setup up to 42.7 ps better than flat timing.
 
 For shift, the views check times the shift views against flat timing with
 the shift SDC and ``scan_en`` free, in the same way and with the same limit
-of 2 ps. On the views that ``make views`` wrote from the final database of
-run handoff, it measured these differences over all 118 ports that carry
-arcs in shift, ``scan_en`` included:
+of 2 ps. In run recovery it measured these differences over all 118 ports
+that carry arcs in shift, ``scan_en`` included:
 
-.. list-table:: Shift Liberty views against flat timing, run handoff database (ps)
+.. list-table:: Shift Liberty views against flat timing, run recovery (ps)
    :header-rows: 1
    :widths: 20 40 40
 
@@ -733,18 +729,21 @@ arcs in shift, ``scan_en`` included:
      - Setup, view minus flat
      - Hold, view minus flat
    * - SS
-     - -0.30 to 0.00
-     - 0.00 to +0.61
+     - -0.29 to 0.00
+     - 0.00 to +0.59
    * - TT
-     - -0.27 to 0.00
-     - 0.00 to +0.44
+     - -0.26 to 0.00
+     - 0.00 to +0.42
    * - FF
-     - -0.23 to 0.00
-     - 0.00 to +0.33
+     - -0.22 to 0.00
+     - 0.00 to +0.32
 
 The ranges are those of func, with the largest differences again on
-``rec_data[19]`` (``rec_data[16]`` for hold at TT), because the scan ports
-and ``scan_en`` lie well inside them.
+``rec_data[51]`` (``rec_data[16]`` for hold at TT), because the scan ports
+and ``scan_en`` lie well inside them. The views check failed, as it must,
+on a late SS shift view whose ``scan_out[5]`` clock-to-output was made 20 ps
+faster (``scan_out[5] setup flat +7745.7, view +7765.7``, on the views of
+run recovery).
 
 Constraints
 ~~~~~~~~~~~
@@ -753,13 +752,12 @@ The port budgets count from the mean clock arrival at the registers, and the
 register nearest that mean differs between corners. Use the SDC of the mode
 and corner that you time, after reading that corner's SPEF. The views check
 times every port flat with each of the six files and with the sign-off
-constraints, and in run handoff they agreed within 0.01 ps at every corner in
-both modes, with the same reference register as sign-off. In shift both are
-timed with ``scan_en`` free (see Reading the Liberty views), and on the views
-written later from the same database they again agreed within 0.01 ps over
-236 port paths at each corner.
+constraints, and in run recovery they agreed within 0.01 ps at every corner,
+over 234 port paths in func and 236 in shift, with the same reference
+register as sign-off. In shift both are timed with ``scan_en`` free (see
+Reading the Liberty views).
 
-.. list-table:: Reference register of the port budgets, run handoff
+.. list-table:: Reference register of the port budgets, run recovery
    :header-rows: 1
    :widths: 14 43 43
 
@@ -767,13 +765,13 @@ written later from the same database they again agreed within 0.01 ps over
      - func
      - shift
    * - SS
-     - ``u_traceback/colors[1][455]$_DFFE_PP_/CLK``
-     - ``u_ingress/burst_open$_SDFFE_PP0P_/CLK``
+     - ``u_config/response_entry[0][10]$_DFFE_PP_/CLK``
+     - ``u_ingress/issued_overlap_q[0]$_SDFF_PN0_/CLK``
    * - TT
-     - ``u_traceback/queue_entry[5][10]$_DFFE_PP_/CLK``
-     - ``u_ingress/burst_count[0]$_SDFFE_PP0P_/CLK``
+     - ``u_traceback/queue_entry[4][9]$_DFFE_PP_/CLK``
+     - ``u_ingress/bank_q$_SDFFE_PN1P_/CLK``
    * - FF
-     - ``u_traceback/colors[1][188]$_DFFE_PP_/CLK``
+     - ``u_traceback/work_first_index[6]$_DFFE_PP_/CLK``
      - ``u_ingress/burst_count[1]$_SDFFE_PP0P_/CLK``
 
 The SPEF of the three corners is one nominal extraction, because the kit has
@@ -781,4 +779,4 @@ one rules file, so flat timing at SS and FF also runs on nominal RC. The SRAM
 macros have typical timing models only. The same typical arcs stand in every
 corner, derated by 10% instead of 5%, so every figure that rests on an SRAM
 arc, and the SRAM powers behind the drop, are estimates. The DRC and LVS of
-run handoff took the SRAMs as black boxes with their LEF pins.
+run recovery took the SRAMs as black boxes with their LEF pins.

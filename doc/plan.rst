@@ -1396,9 +1396,9 @@ Measured figures
 ----------------
 
 Every figure that this plan estimated has been measured on the routed
-database of run ``handoff``, built by ``make signoff`` from a clean checkout
-and finished by the ECO of commit d19f2ec, with extracted parasitics and the
-workload's activity.
+database of run ``recovery``, built by one ``make signoff`` of commit 8ba13a1
+from a clean checkout with an empty build folder, with extracted parasitics
+and the workload's activity.
 
 .. list-table::
    :header-rows: 1
@@ -1410,28 +1410,32 @@ workload's activity.
    * - Cells
      - about 48,000 in the requirements; 122,568 planned after trial
        synthesis (section Cell count)
-     - 122,894 cells synthesized, 125,294 routed
+     - 122,894 cells synthesized, 123,614 routed
    * - Setup at SS
      - -23.0 ps placed, ideal clocks
-     - +14.0 ps on a traceback path into survivor bank 0, the loop +64.0 ps,
-       P3 to the candidates +16.0 ps
+     - +21.8 ps on a P3 path into an ACS metric register, the loop +53.4
+       ps, the partial sum +27.7 ps
    * - Hold
      - -11.3 ps at FF before repair
-     - +21.4 ps at SS, +18.1 ps at TT, +11.7 ps at FF
+     - +27.3 ps at SS, +16.7 ps at TT, +9.7 ps at FF, the worst on a scan
+       hop repaired to its class margin (section Hold margins)
+   * - Hold buffers on scan hops
+     - none needed within a leaf (section Scan)
+     - 49, against 1,764 in run handoff
    * - Clock latency and loop skew
      - 38.5 ps at SS and 46.3 ps at FF for the loop (section Clock skew
        budget of the ACS loop)
-     - 388.1 ps mean at the flops at SS, 22.9 ps over the loop registers at
-       SS and 16.7 ps at FF
+     - 388.2 ps mean at the flops at SS, 23.2 ps over the loop registers at
+       SS and 16.0 ps at FF
    * - ``rst_n`` to ``call_valid``
      - about 18 ps after the 180 ps input delay (section Timing budgets)
-     - +54.6 ps of setup at SS
+     - +79.1 ps of setup at SS
    * - Idle to full-load ratio
      - at most 3.4%
-     - 1.24% at TT, 5.81% at SS
+     - 1.25% at TT, 5.81% at SS
    * - Static IR drop
      - about 3 mV per rail
-     - 0.568% on VDD, 0.787% (5.51 mV) on VSS at TT
+     - 0.559% on VDD, 0.781% (5.47 mV) on VSS at TT
    * - Scan shift
      - not written
      - all eight chains shift through

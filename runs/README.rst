@@ -38,6 +38,7 @@ handoff             2026-12-26 d19f2ec final     +14.0  0.0     +11.7    0      
 restitch            2026-12-26 fa01cc3 global    +15.2  0.0     +9.7     0              14,640
 restitch_m14        2026-12-26 fa01cc3 clock     -11.1  -139.2  +13.1                   14,601
 restitch_cost       2026-12-26 0b38c0b clock     -10.5  -151.2  +10.1                   14,591
+recovery            2026-12-26 8ba13a1 final     +21.8  0.0     +9.7     0        0     14,642
 =================== ========== ======= ========= ====== ======= ======== ======== ===== =========
 
 The records are ``place_trial.rst`` for the placement runs,
@@ -57,7 +58,8 @@ for the inserted cells of run handoff sorted by purpose, ``restitch.rst`` for
 the trials of the scan stitch after the tree, which started from run
 handoff's placement, ``restitch`` and ``restitch_m14`` with the work tree of
 fa01cc3 and the first stitch cost, ``restitch_cost`` with the stitch of
-0b38c0b, ``grt_layers.rst`` for the
+0b38c0b, ``recovery.rst`` for the run of release 1.2, built by one
+``make signoff`` from a clean checkout of 8ba13a1, ``grt_layers.rst`` for the
 global route and ``route_first.rst`` for the detailed route and the final
 database, timed on its extracted SPEF. ``pdn_m8_m9.rst`` records the grid on
 M8 and M9, placed on the floorplan of ``place_select_w11`` with that run's

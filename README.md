@@ -11,22 +11,18 @@ write the emission tables and the penalty and control registers and are read
 back on the call stream. The block is flat on ASAP7 with seven SRAM macros and
 is timed at 900 MHz (`clk_core`, 1,111 ps) at SS 0.63 V 100 C.
 
-![Layout of run handoff: SRAM macros, unit regions and pins](runs/final.png)
+![Layout of run recovery: SRAM macros, unit regions and pins](runs/final.png)
 
-The block is signed off. Run `handoff` built it from a fresh clone of commit
-128fea8 with an empty build folder by `make signoff SIGNOFF_FLAGS=--record`
-(174 minutes on 8 threads), from synthesis to GDS, and judged it with the
-`signoff` command in both modes at SS, TT and FF, with the hand-off views,
-the power reports and the own checks beside it. That sign-off failed on 12
-pins 2.1 ps over the slew limit at FF. Commit d19f2ec gave the ECO a slew
-margin, and `make signoff SIGNOFF_FLAGS=--record` of d19f2ec in the same
-clone and build folder rebuilt the ECO and every later stage (72 minutes),
-taking every earlier stage as up to date by its inputs' content. The command
-then printed SIGNOFF PASS (28 checks passed, 6 not applicable), and the
-seven own checks and the views check passed. The pending list is empty.
-Every figure below comes from that final database unless another run is
-named, and the picture above was drawn from it by `make picture`. That
-database is release 1.1 (see below).
+The block is signed off. Run `recovery` built it from a fresh clone of
+commit 8ba13a1 with an empty build folder by one `make signoff
+SIGNOFF_FLAGS=--record` (208 minutes on 8 threads), from synthesis to GDS,
+and judged it with the `signoff` command in both modes at SS, TT and FF, with
+the hand-off views, the power reports and the own checks beside it. Nothing
+was rerun. The command printed SIGNOFF PASS (28 checks passed, 6 not
+applicable), and the seven own checks and the views check passed. The pending
+list is empty. Every figure below comes from that final database unless
+another run is named, and the picture above was drawn from it by `make
+picture`. That database is release 1.2 (see below).
 
 The RTL is frozen (the plan, section RTL freeze). The outline is fixed at
 270.648 x 170.100 um, and every pin stands at a fixed place of the pin plan
@@ -34,44 +30,98 @@ The RTL is frozen (the plan, section RTL freeze). The outline is fixed at
 
 ## Targets and results
 
-Each figure names the run that gave it. The run table and the records of the runs are under `runs/`; `runs/signoff.csv` holds the main figures of run handoff.
+Each figure names the run that gave it. The run table and the records of the runs are under `runs/`; `runs/signoff.csv` holds the main figures of run recovery.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock, func mode | 1,111 ps at SS with OCV | setup WNS +14.0 ps at SS, +105.3 ps at TT, +134.2 ps at FF, no endpoint missing, on extracted parasitics | handoff, `signoff` slack |
-| Hold, every corner and mode | no violation, with at least 5 ps kept for flat timing at the top | +21.4 ps at SS, +18.1 ps at TT, +11.7 ps at FF (func and shift) | handoff, `signoff` slack |
-| Shift mode, 100 MHz | met | setup +7.644 ns at SS; hold as func | handoff, `signoff` slack |
-| ACS loop | single cycle, no exception | single cycle, +64.0 ps at SS | handoff, final stage report |
-| ACS loop skew | within the budgets derived in the plan: 38.5 ps at SS (setup), 46.3 ps at FF (hold) | 22.9 ps at SS, 16.7 ps at FF | handoff, own check clock_skew |
-| Port registers | within 5% of the period of the mean | worst 40.0 ps from the mean | handoff, `signoff` clocks |
-| Clock-pin slew | 60 ps at TT | 30.3 ps, on 5,209 register clock pins | handoff, `signoff` clocks |
-| Pin plan | fixed edge, layer and position for every signal pin, buses in index order, records alone on the abutted west edge | 119 of 119 pins on the plan in the placed and final layout and in the LEF | handoff, own checks check_floorplan and views_check |
-| Pulse records in | input 445 ps, ready out 500 ps | in the SDC; worst input path +45.6 ps at SS | handoff, final stage report |
-| Base calls out | output 610 ps, ready in 555 ps | in the SDC; worst output path +54.6 ps at SS (`rst_n` to `call_valid`) | handoff, final stage report |
-| Timing views | never more optimistic than flat timing beyond a stated tolerance (2 ps) | setup and hold of all 117 timed ports within -0.30 to +0.61 ps of flat at SS, TT and FF | handoff, views check |
-| Delivered SDC | port slacks of the sign-off SDC within 1 ps, every corner and mode | within 0.01 ps, same reference register as sign-off | handoff, views check |
-| Throughput | at least 0.85 new pulses per cycle | 0.8716, on the RTL and on the final netlist | handoff, `signoff` bench; `make power` |
-| Outline | 270.648 x 170.100 um (46,030 to 46,045 um2), 48% starting utilization | 46,037 um2, 48.02% at the floorplan, 51.20% routed | handoff, `signoff` goals; own check utilization |
-| Cells | requirements' estimate about 48,000; planned 122,568 after trial synthesis; size check at most 144,000 (1.5 times the specification's 96,000) | 122,894 synthesized (117,614 without buffers and ties), 125,294 routed | handoff, `signoff` size (the plan, section Cell count) |
-| Layers | M1-M7 signal, M8-M9 power | no signal above M7; supplies on the M1 and M2 rails and M8-M9 | handoff, `signoff` routing |
-| Static IR drop | 2.5% per rail | 0.568% VDD, 0.787% VSS at TT on the workload's power | handoff, `signoff` ir |
-| SLVT share | at most 25% of cells | 0.88% | handoff, own check vt_share |
-| Idle power | at most 15% of full load | 1.24% at TT (0.501 of 40.215 mW of standard-cell power), 5.81% at SS | handoff, `make power` and own check idle_power |
-| Power, workload | reported | 69.41 mW at TT, macros' Liberty and stated powers included | handoff, `signoff` power |
-| Electrical | 320 ps slew, Liberty capacitance | no pin over either limit (worst slew 279.3 ps) | handoff, `signoff` electrical |
-| DRC, LVS | clean | no marker beyond the 15 classes that stock blocks break (26,726 there), on 101 of 504 windows; LVS clean, SRAMs as black boxes | handoff, `signoff` drc, lvs |
-| Bench, coverage, mutants | pass | 12 runs pass on the RTL, and on the synthesized and final netlists; coverage and mutants pass | handoff, `signoff` bench, gatesim, coverage, mutants |
-| Equivalence | final netlist equals the synthesized one and the RTL | proved, with `scan_en` at 0 | handoff, `signoff` equiv, rtl |
-| Scan | 8 chains balanced within one flop | 8 chains of 651 or 652 flops, each shifted through | handoff, own check scan_shift |
+| Clock, func mode | 1,111 ps at SS with OCV | setup WNS +21.8 ps at SS, +128.2 ps at TT, +156.5 ps at FF, no endpoint missing, on extracted parasitics | recovery, `signoff` slack |
+| Hold, every corner and mode | no violation, with at least 5 ps kept for flat timing at the top | +27.3 ps at SS, +16.7 ps at TT, +9.7 ps at FF (func and shift), the worst on a scan hop | recovery, `signoff` slack |
+| Shift mode, 100 MHz | met | setup +7.644 ns at SS; hold as func | recovery, `signoff` slack |
+| ACS loop | single cycle, no exception | single cycle, +53.4 ps at SS | recovery, final stage report |
+| ACS loop skew | within the budgets derived in the plan: 38.5 ps at SS (setup), 46.3 ps at FF (hold) | 23.2 ps at SS, 16.0 ps at FF | recovery, own check clock_skew |
+| Port registers | within 5% of the period of the mean | worst 39.7 ps from the mean | recovery, `signoff` clocks |
+| Clock-pin slew | 60 ps at TT | 30.4 ps, on 5,209 register clock pins | recovery, `signoff` clocks |
+| Pin plan | fixed edge, layer and position for every signal pin, buses in index order, records alone on the abutted west edge | 119 of 119 pins on the plan in the placed and final layout and in the LEF | recovery, own checks check_floorplan and views_check |
+| Pulse records in | input 445 ps, ready out 500 ps | in the SDC; worst input path +46.9 ps at SS | recovery, final stage report |
+| Base calls out | output 610 ps, ready in 555 ps | in the SDC; worst output path +79.1 ps at SS (`rst_n` to `call_valid`) | recovery, final stage report |
+| Timing views | never more optimistic than flat timing beyond a stated tolerance (2 ps), func and shift | setup and hold of every timed port within -0.29 to +0.59 ps of flat at SS, TT and FF, in func (117 ports) and in shift (118 ports) | recovery, views check |
+| Delivered SDC | port slacks of the sign-off SDC within 1 ps, every corner and mode | within 0.01 ps, same reference register as sign-off | recovery, views check |
+| Hold buffers on scan hops | fewer than 10% of run handoff's 1,764 | 49 (2.8%) | recovery, `checks/cell_purpose.py` |
+| Standard-cell area and power | lower than run handoff's (14,762 um2, 40.215 mW at full load and TT) | 14,642 um2, 40.166 mW | recovery, `signoff` size, `make power` |
+| Throughput | at least 0.85 new pulses per cycle | 0.8716, on the RTL and on the final netlist | recovery, `signoff` bench; `make power` |
+| Outline | 270.648 x 170.100 um (46,030 to 46,045 um2), 48% starting utilization | 46,037 um2, 48.02% at the floorplan, 50.93% routed | recovery, `signoff` goals; own check utilization |
+| Cells | requirements' estimate about 48,000; planned 122,568 after trial synthesis; size check at most 144,000 (1.5 times the specification's 96,000) | 122,894 synthesized (117,614 without buffers and ties), 123,614 routed | recovery, `signoff` size (the plan, section Cell count) |
+| Layers | M1-M7 signal, M8-M9 power | no signal above M7; supplies on the M1 and M2 rails and M8-M9 | recovery, `signoff` routing |
+| Static IR drop | 2.5% per rail | 0.559% VDD, 0.781% VSS at TT on the workload's power | recovery, `signoff` ir |
+| SLVT share | at most 25% of cells | 0.87% | recovery, own check vt_share |
+| Idle power | at most 15% of full load | 1.25% at TT (0.501 of 40.166 mW of standard-cell power), 5.81% at SS | recovery, `make power` and own check idle_power |
+| Power, workload | reported | 69.36 mW at TT, macros' Liberty and stated powers included | recovery, `signoff` power |
+| Electrical | 320 ps slew, Liberty capacitance | no pin over either limit (worst slew 284.9 ps) | recovery, `signoff` electrical |
+| DRC, LVS | clean | no marker beyond the 15 classes that stock blocks break (26,484 there), on 101 of 504 windows; LVS clean, SRAMs as black boxes | recovery, `signoff` drc, lvs |
+| Bench, coverage, mutants | pass | 12 runs pass on the RTL, and on the synthesized and final netlists; coverage and mutants pass | recovery, `signoff` bench, gatesim, coverage, mutants |
+| Equivalence | final netlist equals the synthesized one and the RTL | proved, with `scan_en` at 0 | recovery, `signoff` equiv, rtl |
+| Scan | 8 chains balanced within one flop | 8 chains of 651 or 652 flops, each shifted through | recovery, own check scan_shift |
 
 `METRIC_WIDTH` is 11, the narrower of the accepted widths, because it comes
 nearer the planned cell count. The candidate spread of 1,020 still fits the
 modulo compare at 11 bits, and the `spread` case drives it.
 
+## Release 1.2
+
+Release 1.2 is commit 8ba13a1, whose one `make signoff` in a fresh clone with
+an empty build folder built the final database of run `recovery` (see above).
+The commits after it add the records and the documents and change no input
+of a flow stage or a view. It changes the following from 1.1, with the RTL,
+the outline and the pin plan unchanged:
+
+- After the clock tree, each scan chain is stitched again in a new order,
+  leaf by leaf of the tree, with the same flops, column and pins. Hold is
+  repaired by path class, scan hops to 10 ps at the tree stage and global
+  route and 9 ps at the ECO, every other path to 15 and 12 ps as before (the
+  plan, sections Scan and Hold margins). Hold buffers on scan hops fell from
+  1,764 to 49, the standard-cell area from 14,762 to 14,642 um2, and the
+  full-load standard-cell power at TT from 40.215 to 40.166 mW, of which the
+  removed buffers give 0.070 mW (`runs/recovery.rst`). The worst hold at FF
+  is now a scan hop, +9.7 ps against +11.7 ps in 1.1.
+- The Liberty views cover shift as well: an early and a late view per corner
+  for each mode, with `scan_en`, `scan_in` and `scan_out` timed at the test
+  clock in the shift views. The views check holds every port's setup and hold
+  in both modes within 2 ps of flat timing. A top can now time shift through
+  the views (the integration notes, section Views).
+- `checks/cell_purpose.py` sorts every inserted cell by what it serves, with
+  its area and full-load power, and `make signoff` runs it at TT and SS.
+
+| View | Target | Where |
+|---|---|---|
+| GDS (SRAMs as empty cells) | `make final`, copied by `make views` | `build/flow/views/basecaller.gds` |
+| Abstract LEF, pins of the pin plan | `make views` | `build/flow/views/basecaller.lef` |
+| Liberty for func, early and late, at SS, TT and FF | `make views` | `build/flow/views/basecaller_{SS,TT,FF}_{early,late}.lib` |
+| Liberty for shift, early and late, at SS, TT and FF | `make views` | `build/flow/views/basecaller_{SS,TT,FF}_shift_{early,late}.lib` |
+| Final netlist | `make views` | `build/flow/views/basecaller.v` |
+| SPEF of each corner (one nominal extraction) | `make views` | `build/flow/views/basecaller_{SS,TT,FF}.spef` |
+| SDC of `func` and `shift` at each corner | `make views` | `build/flow/views/basecaller_{func,shift}_{SS,TT,FF}.sdc` |
+| Idle and full-load power reports at TT and SS with the activity of each window | `make power` | `build/flow/power/` |
+| Inserted cells by purpose, at TT and SS | `make signoff` (`make cell-purpose`) | `build/checks/cell_purpose_{TT,SS}/` |
+
+The sign-off verdict of run recovery is SIGNOFF PASS (28 passed, not
+applicable: frozen, antenna, rebuilt, levels, faults, record). `signoff run
+signoff/basecaller.toml --release` on the same database printed SIGNOFF PASS
+(29 passed, the 19 recorded figures compared; not applicable: frozen,
+antenna, rebuilt, levels, faults). The views check read every view back and
+passed 84 of 84.
+
+A fresh clone of 8ba13a1 ran `.ci/run` with an empty HOME (8 passed, 0
+failed, 589 seconds), and another fresh clone of 8ba13a1 ran `make views`
+from the release database (views check 84 passed, 0 failed, 30 minutes 45
+seconds). The record of run recovery gives both, and the tests of the own
+checks on bad inputs (`make own-checks-tests`, 12 passed, 0 failed) on the
+databases of the run.
+
 ## Release 1.1
 
 Release 1.1 is commit d19f2ec, whose `make signoff` built the final database
-of run `handoff` (see above). The commits after it add the records and the
+of run `handoff` (`runs/handoff.rst`), the second in the build folder of a
+first that failed on 12 pins 2.1 ps over the slew limit at FF. The commits after it add the records and the
 documents and change no input of a flow stage or a view. It changes the
 following from 1.0, for a top that places four copies with the pulse detector
 abutting each:
@@ -176,8 +226,9 @@ Other targets:
 | `make cts`, `make route-global`, `make route` | Clock tree, global and detailed routing |
 | `make eco` | Timing ECO on the routed database: extraction, repair of slews, setup and hold, and a route of the touched nets |
 | `make final` | The ECO, then fill, the final database, netlist, SPEF and GDS |
-| `make views` | Hand-off views in `build/flow/views`: GDS, abstract LEF, early and late Liberty and SPEF at SS, TT and FF, the final netlist, and the SDC of `func` and `shift` at each corner; then the views check reads them back and times them against flat timing |
+| `make views` | Hand-off views in `build/flow/views`: GDS, abstract LEF, early and late Liberty of `func` and `shift` and SPEF at SS, TT and FF, the final netlist, and the SDC of `func` and `shift` at each corner; then the views check reads them back and times them against flat timing |
 | `make power` | Idle and full-load power reports at TT and SS, by group and by unit, with the activity of each window, in `build/flow/power` |
+| `make cell-purpose` | Every inserted buffer, inverter and delay cell sorted by purpose, with count and area, and power when `CHECKS_PURPOSE_VCD` names an activity file |
 | `make picture` | The layout picture `runs/final.png` from the final database (`PICTURE_TITLE` names the run) |
 | `make own-checks` | The project's own checks of the targets that `signoff` does not measure |
 | `make signoff` | Everything to GDS, then `signoff`, with the views, the power reports and the own checks beside it |
@@ -209,14 +260,21 @@ and bench), and the integration notes for placing the block at the chip top.
 
 Open items of the sign-off stand in `signoff/pending`, which is empty. Every
 target above is met. The weaknesses that are known stand in the record of run
-handoff, section Not done and weak points. In short:
+recovery, section Not done and weak points. In short:
 
-- The passing database comes from a second `make signoff` in the build
-  folder of the first, which rebuilt the ECO and the stages after it; no
-  single run from an empty build folder has made it.
-- The Liberty views model func only, so shift at the top must be timed flat,
-  and the three SPEF views are one nominal extraction.
-- The thinnest port margin is the hold of `scan_in` at FF, +11.7 ps.
+- The power saving of release 1.2 is small (0.049 mW at TT), because the
+  removed hold buffers toggled little. The largest inserted group, the slew,
+  capacitance and fanout repair of placement (4,122 buffers, 1,010 um2, 5.6
+  mW at TT), is untouched.
+- The thinnest hold margin is a scan hop at FF, +9.7 ps, which the ECO
+  repairs to its class margin of 9 ps. The thinnest port margin is the hold
+  of `scan_in` at FF, +13.6 ps.
+- The Liberty views take the block's clock tree into every arc, so the top
+  must set the block cell's derate to 1.0, and the three SPEF views are one
+  nominal extraction.
+- The shift views and their check time `scan_en` free, because with
+  `scan_en` held at 1 OpenSTA passes no clock edge through the clock gates.
+  Sign-off times shift with `scan_en` at 1.
 - With the clock at the middle of the north edge, the tree stage leaves the
   `a_pulse` broadcast failing and the global-route stage mends it, so a
   change upstream of the tree may need new repair.
