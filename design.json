@@ -10,16 +10,20 @@
     "rtl/bc_penalty_bank.sv",
     "rtl/bc_acs_array.sv",
     "rtl/bc_min_search.sv",
+    "rtl/bc_acs_strobe_copy.sv",
+    "rtl/bc_search_start_copy.sv",
     "rtl/bc_ingress.sv",
+    "rtl/bc_p3_write_copy.sv",
     "rtl/bc_config.sv",
     "rtl/bc_metric_store.sv",
     "rtl/bc_survivor_store.sv",
+    "rtl/bc_trace_start.sv",
     "rtl/bc_traceback.sv",
     "rtl/bc_egress.sv",
     "rtl/basecaller.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk_core", "period_ns": 1.111, "target_ns": 1.111}],
+  "clocks": [{"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "basecaller_tb",

@@ -186,3 +186,91 @@ at a scan input (+0.5 ps at FF), which no row of the table covers.
 The P3 banks of the ACS array (the plan, section Pipeline) came after this
 review. They hold four equal copies of the P3 registers, written alike, and
 change no function at the ports.
+
+1 GHz grade
+-----------
+
+The plan's section 1 GHz grade was read against the requirements, the
+interface specification and the limits before the first trial of that grade,
+with run recovery's final database timed at 1,000 ps as data. Rows 18 to 25
+come from that reading. Where the last column names a trial, the row stays
+open until that trial shows the case closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 9 32 23
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 18
+     - A strobe copy in the ACS array clocked by the array's gate, such as a
+       ``p_pulse`` copy loaded from ``l_pulse``. The first pulse after two
+       idle cycles is in L while nothing opens the gate, so the copy misses
+       its 1 and that quarter keeps the previous pulse's partial sums. A
+       ``w_pulse`` copy in the minimum search never sees an edge in a burst.
+     - serious
+     - Each copy must equal its original in every cycle, also while a gate
+       is closed and under reset. The plan states it, and the clock of each
+       copy is chosen so that it loads whenever its original does.
+     - ``+test=workload``, ``+test=bursts``, ``+test=reset`` and the other
+       bench runs on the new RTL; signoff bench, gatesim and equiv
+   * - 19
+     - A register of the four saturated branch metrics at stage P moves the
+       470 ps saturating add into stage P, whose logic already takes about
+       770 ps with the broadcast, against about 940 ps available.
+     - serious
+     - The register is dropped. The saturation is folded into the compare,
+       ``min(255, s + P3[d]) = s + min(~s, P3[d])``, so the candidate
+       difference needs no saturating add and stage P is unchanged (the
+       plan, section 1 GHz grade, Compare).
+     - Equivalence proof of the new ACS unit against the old one; the placed
+       trials' stage-P paths
+   * - 20
+     - The branch-metric register would add 1,536 flops, 560 um2, four
+       times the ``p_pulse`` loads and 1,536 more ACS clock sinks against a
+       skew budget taken from trees with 1,856.
+     - minor
+     - Gone with row 19.
+     - Cell count of the trials
+   * - 21
+     - Paths between gated regions see 68.8 to 151.2 ps of timed clock
+       difference at 1,000 ps in run recovery (ingress to ACS 93.9 ps),
+       against the 40 ps of the plan's budget table.
+     - serious
+     - Strobe copies sit in the region of their loads, and each trial
+       reports the crossings that remain.
+     - Tree stage and global route of the trials
+   * - 22
+     - The FF skew budget of 33.9 ps kept 10 ps of hold, while the tree
+       stage repairs functional hold to 15 ps, so a spread of 29 to 34 ps
+       would pass the check and still buffer loop paths.
+     - minor
+     - The FF budget keeps 15 ps and is 28.9 ps.
+     - clock_skew at FF on each trial's tree stage
+   * - 23
+     - An SLVT swap of a flop after hold repair launches its scan hop 4.4
+       ps sooner at FF, which leaves a hop repaired to 9 ps about 5 ps.
+     - minor
+     - Every stage that repairs setup repairs hold after it, scan hops
+       included, on the same database (tree stage, global route, ECO).
+     - signoff hold at FF on the release database
+   * - 24
+     - The idle arithmetic took the idle window's leakage (1.68 mW) for the
+       full-load window's (1.20 mW).
+     - minor
+     - Corrected: 10.9% at SS at the 25% cap, 15% reached at a share of
+       0.45. The conclusion stands.
+     - ``make power`` and idle_power on the release database
+   * - 25
+     - Figures of the 900 MHz grade stand in the interface specification,
+       the integration notes, the sign-off configuration's comments and the
+       SDC's comments (1,111 ps, the 55.6 ps window, 468 and 578 ps for the
+       reset arcs), and the table gave the sign-off ``call_ready`` slack
+       beside stage-report figures.
+     - minor
+     - Each is brought to 1,000 ps with the release, and the table takes
+       the stage report's +46.9 ps.
+     - The release's documents

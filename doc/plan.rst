@@ -1392,6 +1392,282 @@ the tree stage and the ECO still repair it, but hold buffers in the loop would
 cost setup at SS, so a tree that spends the loop's hold on skew fails the
 check first.
 
+1 GHz grade
+-----------
+
+The 1 GHz grade is the same block closed at ``clk_core`` 1,000 ps at SS 0.63 V
+100 C with OCV, in the same outline, macros, pins and layers. Everything else
+stays as in the 900 MHz grade: the uncertainty of 33 ps for setup and 8 ps for
+hold, the 5% derates, hold at SS, TT and FF in both modes with the margins of
+section Hold margins, the port budgets in absolute ps, scan shift at 100 MHz,
+the idle ratio, the IR drop, the SLVT share, the port-register window and the
+throughput on the workload. The 900 MHz grade is release 1.2 and is built from
+its own commit.
+
+The budgets below start from run recovery's final database, timed at 1,000 ps
+with its own extracted parasitics (run recovery_1000). Every path group there
+has its slack at 1,111 ps less 111 ps.
+
+Path groups at 1,000 ps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Setup slack at SS by path group, run recovery at 1,111 ps and at 1,000 ps (ps)
+   :header-rows: 1
+   :widths: 17 9 9 33 32
+
+   * - Group
+     - 1,111
+     - 1,000
+     - Cause on the worst path
+     - Fix and the gain that it must give
+   * - P3 penalty to candidate
+     - +21.8
+     - -89.2
+     - A P3 bit leaves its bank through an inverter and a BUFx16f to 16
+       units (146 ps). The 9-bit saturating add of P3 and the partial sum
+       then takes about 470 ps (from the partial-sum register's QN at 519
+       ps to the branch metric at 991 ps) before the candidate add and the
+       compare, all in the loop's cycle.
+     - Take the saturating add out of the compare (see Compare below). The
+       compare then needs only ``min(255 - s, P3[d])``, an 8-bit compare
+       and mux of two registers, beside the trellis wire. Needs 89.2.
+   * - Partial sum to candidate
+     - +27.7
+     - -83.3
+     - The partial-sum register's QN drives 13 loads (122 ps), and the same
+       saturating add follows.
+     - The same change to the compare. Needs 83.3.
+   * - To SRAMs
+     - +26.9
+     - -84.1
+     - ``u_min_search/done`` decodes traceback's ``start``, which fans out
+       to about 50 loads through four wire buffers (245 ps) before the read
+       address mux of survivor bank 0.
+     - A copy of the start decode that drives only the survivor store's
+       address and enable selects, placed by the store. Needs 84.1.
+   * - Enable broadcasts
+     - 
+     - -58.9
+     - Single registers drive hundreds of enables across the die:
+       ``p_write`` into the P3 banks (-58.9), ``p_pulse`` into the partial
+       sums (-34.5), ``w_pulse`` into the minimum search (-34.4), and
+       ``a_pulse`` into the step of every metric register, which failed
+       after the tree already at 1,111 ps (-10.5 ps at the tree stage of
+       run recovery).
+     - Copies of each strobe with the same next state, one for each quarter
+       of the array and for each group of the minimum search, each in a
+       module of its own so that synthesis keeps them. A copy must equal its
+       original in every cycle, also while a clock gate is closed and under
+       reset, so each copy is clocked where it loads whenever its original
+       does. Needs 58.9.
+   * - From inputs
+     - +46.9
+     - -64.1
+     - ``call_ready`` runs 130 um from its pin to the egress (an INVx2 into
+       21.5 fF, 105 ps) and then through a chain of five buffers to the 64
+       selects of the call and skid registers (about 220 ps). The ``rec_*``
+       inputs keep +37.
+     - Place the egress by the east pins, so that the pin wire goes, and
+       let repair build the select tree there. Needs 64.1.
+   * - ACS loop
+     - +53.4
+     - -57.6
+     - The launch flop's QN drives 14 fF to its trellis inverter 48 um away
+       (132 ps, then 88 ps), a BUFx16f carries the net to the four units
+       (103 ps), and the unit's add, compare, select and load mux take
+       618 ps in LVT.
+     - One carry chain behind the late metrics instead of two (see Compare
+       below), SLVT by repair on the loop cells that still miss, and a
+       stronger launch stage on the trellis nets. Needs 77.6 against the 20
+       ps kept, and 113 against the logic target.
+   * - To outputs
+     - +79.1
+     - -31.9
+     - The NOR of ``call_valid`` with ``rst_n`` sits by ``valid_q`` 130 um
+       from the east edge, so the raw reset runs in and back out.
+     - The egress region above brings the NOR and ``valid_q`` to the
+       pins. Needs 31.9. ``rst_n`` to ``rec_ready`` crosses the die and
+       keeps +47.7, which the top's 180 ps ``rst_n`` budget includes.
+   * - Metric to minimum search
+     - 
+     - -19.7
+     - The first search stage compares metrics straight from the loop's
+       registers.
+     - Repair at placement, with SLVT if needed. Needs 19.7.
+   * - From SRAMs
+     - +446.9
+     - +335.9
+     - 
+     - None needed.
+
+The slacks of the table are those of the final stage report, which reads
+the flow's own extraction. The integration notes give the ports from the
+sign-off timing, where ``call_ready`` has +45.1 ps at 1,111 ps.
+
+Compare
+~~~~~~~
+
+Today each unit first adds its branch metric to the low byte of each
+predecessor metric, then subtracts the low sums of each pair, and only then
+picks the pair's result. The late metrics pass two chained carry chains, and
+the branch metric a third, the saturating add of the partial sum ``s`` and
+``P3[d]``, ahead of both.
+
+Saturation at 255 can be written as ``min(255, s + P3[d]) = s + min(255 - s,
+P3[d])``, and ``255 - s`` is the inverted 8-bit partial sum. Write ``m_d =
+min(~s, P3[d])``. The candidate of ``d`` is ``p_d + s + m_d``, so for two
+candidates ``c_a - c_b = (p_a - p_b) + (m_a - m_b)`` modulo ``2^W``, and
+``s`` drops out. Each pair's precedes bit is then the top bit of a sum of
+four terms, ``p_a``, the inverted ``p_b``, ``m_a`` and the inverted ``m_b``
+(with the two carries in), which is two carry-save levels and one W-bit carry
+chain. ``m_d`` comes from the partial-sum and P3 registers through one 8-bit
+compare and a mux, while the metrics cross the trellis. The selected metric
+``p_d + (s + m_d)`` is formed beside the compare, since ``s + m_d`` never
+exceeds 255 and is ready early, and is needed only at the final mux. The
+function is unchanged, so no register and no stage is added, and stage P is
+not touched.
+
+The new unit is proved equal to the old one at ``METRIC_WIDTH`` 11 and 12,
+and the unit alone is timed before and after at SS in LVT.
+
+A trial is judged at placement, with scan flops, clock gates, OCV and
+uncertainty in, until its placed timing at SS is within 50 ps (5% of the
+period) of 0. Then it is judged at the tree stage, which must meet setup at
+SS before global route, and at global route, where detailed routing starts
+only with no overflow and timing nearly met.
+
+Loop budget
+~~~~~~~~~~~
+
+The skew budgets of the ACS loop are fixed for 1,000 ps before the first
+trial, and the loop's logic must then fit what they leave. Deriving the skew
+budget from the final loop path, as section Clock skew budget of the ACS loop
+does for 1,111 ps, would give -72.5 ps at SS for 1,000 ps, and a budget
+derived after the run from whatever slack is left can never fail.
+
+At SS the skew budget is set to 30 ps. The tree has given 25.0, 26.3 and 23.2
+ps over the 704 metric registers in runs closure, p3_banks and recovery, so 30
+ps leaves room for a tree built around more SLVT cells. The loop's logic
+target is the period less every other term of section Clock skew budget of
+the ACS loop, with the skew budget in place of the spread:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Term at SS (ps)
+     - 1,000 ps
+   * - Period
+     - 1,000
+   * - Uncertainty
+     - 33
+   * - Setup of the capture flop
+     - 20.9
+   * - OCV on the branches of the pair
+     - 18.8
+   * - Kept loop slack
+     - 20
+   * - Skew budget
+     - 30
+   * - Logic target: clock to QN, trellis wire and unit logic, late derate
+     - 877.3
+
+Run recovery's worst loop path takes 990.3 ps, so the loop must gain 113 ps.
+About 860 ps of it is cell delay. SLVT is 15 to 17% faster than LVT at SS in
+the kit's Liberty, which gives about 130 ps on a path that is SLVT from end
+to end, and a launch flop that drives its trellis net through a strong
+inverter beside it saves about 50 of the 220 ps that the flop and its far
+inverter take now. Placement can shorten the trellis nets where the worst
+paths show wire.
+
+At FF the budget is set by hold on the loop's shortest path, as before. SLVT
+on that path shortens it: taking clock to QN (34.2 ps) and the fastest logic
+(48.6 ps) of run closure 15% faster, and keeping the hold time, uncertainty
+and OCV, gives 29.1 + 41.3 - 4.6 - 8 - 13.9 = 43.9 ps. The kept margin is now
+the 15 ps to which the tree stage repairs functional hold, and not 10 ps, so
+that a spread within the budget never makes the tree stage buffer a loop
+path, which would cost setup at SS. That leaves 28.9 ps. The tree has given
+15.0 to 16.2 ps at FF.
+
+The clock_skew check holds the loop registers to 30 ps at SS and 28.9 ps at
+FF from the first trial of this grade on.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+The ACS array alone is about 69% of the cells, so SLVT on the whole loop
+would be about three times the 25% share. Synthesis still maps to LVT, and
+repair gives SLVT only to cells on paths that miss 1,000 ps. Each trial
+counts SLVT per unit against the share.
+
+SLVT leaks 6.3 times as much as LVT at SS 100 C (INVx1, 38.8 against 6.2
+nW) and 10.4 times at TT. In run recovery the standard cells at SS leak
+1.20 mW in the full-load window, within 33.58 mW, and 1.68 mW in the idle
+window, within 1.95 mW. At 1,000 ps the dynamic power grows by 11%. If a
+share ``x`` of the cells moves from LVT to SLVT, each leakage grows by about
+``1 + 5.3 x``. At the 25% cap the idle ratio at SS would be about (0.30 +
+3.91) / (35.94 + 2.80) = 10.9%, and 2.1% at TT, and the ratio at SS reaches
+15% only at ``x`` = 0.45. The SLVT share is therefore bound by the cap and not
+by the idle ratio.
+
+The gain of each group is booked apart from SLVT: the compare, the strobe
+copies, the start copy and the egress region are RTL and placement fixes,
+and only the loop and the metric-to-search group count on SLVT. About 339
+cells of each unit lie on loop paths within 11% of the longest in run
+recovery's netlist, 21,700 in all, which is under the cap of about 30,900
+but leaves little room, so the compare must carry most of the loop's gain.
+
+Throughput
+~~~~~~~~~~
+
+The locked bench fails any full-load window that loses more cycles than it has
+well switches, and the workload already loses one cycle a switch (224 new
+pulses in 257 cycles). No fix of this grade adds a pipeline stage or a
+register on a data path. The compare is the same function, the strobe copies
+are exact copies of existing registers, and the start copy is a copy of
+combinational logic. Each trial's workload run records its lost cycles.
+
+Ports
+~~~~~
+
+The record and call budgets are the specification's absolute figures and do
+not change with the period. The scan ports keep 222.2 ps in ``func``, the 20%
+of 1,111 ps that release 1.2 gave, because the tester and the neighbouring
+blocks set them and not the block's period, and 2,000 ps in ``shift``. The
+SDC, the sign-off configuration, the views and the integration notes give the
+same figures. The ``rst_n`` input keeps its 180 ps.
+
+Registers at the edges are clocked later than the mean. The port-register
+window at 1,000 ps is 50 ps (5% of the period), and run recovery used 39.7
+ps of it at SS. Moving the egress to the east pins moves its registers to the
+end of their gate's subtree, so each trial reports the window.
+
+Hold
+~~~~
+
+The hold margins of section Hold margins rest on the change of each endpoint's
+hold slack from the tree stage to the final database, which does not depend on
+the period, and they stay. SLVT and shorter loop paths make hold harder at FF:
+the FF skew budget above already takes SLVT on the loop's shortest path, and a
+cell that repair makes SLVT for setup at SS speeds its short paths at FF too,
+which the functional margin of 12 ps at the ECO covers as before. An SLVT
+flop launches its scan hop about 4.4 ps sooner at FF (SDFHx1 into 1.4 fF,
+30.8 against 26.1 ps), which would take most of the 5 ps kept for the top
+from a hop repaired to 9 ps. Every stage that repairs setup therefore repairs
+hold after it, scan hops included, on the same database.
+
+Clock gating
+~~~~~~~~~~~~
+
+Paths between gated regions see the difference of their subtrees. At 1,000
+ps on run recovery's final database the timed clock difference (launch late
+less capture early and the reconvergence credit) is 93.9 ps from the ingress
+into the ACS array (``p_pulse``), 68.8 ps from the configuration unit into
+the P3 banks and 151.2 ps from the minimum search into the survivor store,
+far above the 40 ps of section Timing budgets. The strobe copies therefore
+sit in the region of their loads, and each trial reports the crossings that
+remain.
+
 Measured figures
 ----------------
 

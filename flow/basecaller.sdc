@@ -12,11 +12,20 @@ if {$mode ni {func shift}} {
   error "basecaller.sdc: unknown mode $mode"
 }
 
-# Clock
+# Clock. The grade's period in func is 1000 ps (1 GHz). CLOCK_PERIOD_PS, as a
+# Tcl or environment variable, times the same layout at another period, such
+# as the 1111 ps of the 900 MHz grade.
+if {[info exists ::CLOCK_PERIOD_PS]} {
+  set func_period $::CLOCK_PERIOD_PS
+} elseif {[info exists ::env(CLOCK_PERIOD_PS)]} {
+  set func_period $::env(CLOCK_PERIOD_PS)
+} else {
+  set func_period 1000
+}
 if {$mode eq "shift"} {
   set period 10000
 } else {
-  set period 1111
+  set period $func_period
 }
 create_clock -name clk_core -period $period [get_ports clk_core]
 set_clock_uncertainty -setup 33 [get_clocks clk_core]
@@ -76,19 +85,24 @@ set_output_delay {*}$outside -max 610 [get_ports {call_valid call_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {call_valid call_data[*]}]
 
 # Reset, east edge. rec_ready and call_valid are both ANDed with the raw
-# rst_n. Placement puts the AND of call_valid by the egress registers near the
-# middle of the die, so the reset runs about 130 um in and 130 um back out to
-# call_valid, against 1111 - 610 - 33 = 468 ps. The buffered wire takes about
-# 0.7 ps/um at SS with the late derate, 180 ps, and the port buffers and the
-# AND about 90 ps, which leaves 198 ps. 180 ps is set. rst_n to rec_ready has
-# 1111 - 500 - 33 = 578 ps for about 300 um.
+# rst_n, which feeds through to both. The egress and its AND sit beside the
+# east pins, so rst_n to call_valid has 1000 - 610 - 33 = 357 ps for the port
+# buffers and the AND. rst_n to rec_ready has 1000 - 500 - 33 = 467 ps for
+# about 270 um of buffered wire to the west edge. 180 ps is kept for the top,
+# as in the 900 MHz grade.
 set_input_delay {*}$outside -max 180 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
-# Scan ports get 20% of the period on each side of the tester or the
-# neighbouring block. In func the chains are idle but the scan inputs of the
-# flops are still checked, so the same share of the short period applies.
-set scan_share [expr {0.2 * $period}]
+# Scan ports get fixed budgets on each side of the tester or the neighbouring
+# block, 2000 ps in shift (20% of the test clock) and 222.2 ps in func. The
+# func budget stays that of the 900 MHz grade at every period, because the
+# neighbours set it, as they set the record and call budgets. In func the
+# chains are idle, but the scan inputs of the flops are still checked.
+if {$mode eq "shift"} {
+  set scan_share 2000
+} else {
+  set scan_share 222.2
+}
 set_input_delay {*}$outside -max $scan_share [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max $scan_share [get_ports {scan_out[*]}]

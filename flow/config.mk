@@ -10,7 +10,7 @@ export VERILOG_FILES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_TOP_PARAMS = METRIC_WIDTH 11
 export SDC_FILE = $(PROJECT_ROOT)/flow/basecaller.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 1111
+export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # SRAM macros
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \

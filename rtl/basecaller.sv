@@ -71,7 +71,6 @@ module basecaller #(
   logic        l_snapshot_read;
   logic [5:0]  l_well;
   logic        p_pulse;
-  logic        p_load;
   logic        p_snapshot;
   logic        a_pulse;
   logic        a_snapshot_write;
@@ -80,7 +79,10 @@ module basecaller #(
   logic        w_bank;
   logic [7:0]  w_position;
   logic [1:0]  w_color;
-  logic        search_start;
+  logic [3:0]  quarter_psum_load;
+  logic [3:0]  quarter_load;
+  logic [3:0]  quarter_step;
+  logic [3:0]  search_start_copy;
 
   // Emission tables
   logic        wa_enable;
@@ -98,7 +100,7 @@ module basecaller #(
   logic [255:0]              p1;
   logic [255:0]              p2;
   logic                      p3_write;
-  logic [1:0]                p3_word;
+  logic [15:0]               p3_word_write;
   logic [31:0]               p3_data;
   logic [127:0]              p3;
   logic [511:0]              partial_sum;
@@ -226,7 +228,6 @@ module basecaller #(
     .l_snapshot_read   (l_snapshot_read),
     .l_well            (l_well),
     .p_pulse           (p_pulse),
-    .p_load            (p_load),
     .p_snapshot        (p_snapshot),
     .a_pulse           (a_pulse),
     .a_snapshot_write  (a_snapshot_write),
@@ -235,7 +236,10 @@ module basecaller #(
     .w_bank            (w_bank),
     .w_position        (w_position),
     .w_color           (w_color),
-    .search_start      (search_start),
+    .quarter_psum_load (quarter_psum_load),
+    .quarter_load      (quarter_load),
+    .quarter_step      (quarter_step),
+    .search_start_copy (search_start_copy),
     .search_busy       (search_busy),
     .data_enable       (ingress_enable)
   );
@@ -272,7 +276,7 @@ module basecaller #(
     .p1               (p1),
     .p2               (p2),
     .p3_write         (p3_write),
-    .p3_word          (p3_word),
+    .p3_word_write    (p3_word_write),
     .p3_data          (p3_data),
     .p3               (p3),
     .gating_enable    (gating_enable),
@@ -318,19 +322,18 @@ module basecaller #(
   bc_acs_array #(
     .METRIC_WIDTH(METRIC_WIDTH)
   ) u_acs_array (
-    .clk          (acs_clk),
-    .rst_q        (rst_q),
-    .psum_load    (p_pulse),
-    .partial_sum  (partial_sum),
-    .p3_write     (p3_write),
-    .p3_word      (p3_word),
-    .p3_data      (p3_data),
-    .p3           (p3),
-    .step         (a_pulse),
-    .load         (p_load),
-    .load_metrics (load_metrics),
-    .metrics      (metrics),
-    .decisions    (decisions)
+    .clk           (acs_clk),
+    .rst_q         (rst_q),
+    .psum_load     (quarter_psum_load),
+    .partial_sum   (partial_sum),
+    .p3_word_write (p3_word_write),
+    .p3_data       (p3_data),
+    .p3            (p3),
+    .step          (quarter_step),
+    .load          (quarter_load),
+    .load_metrics  (load_metrics),
+    .metrics       (metrics),
+    .decisions     (decisions)
   );
 
   bc_min_search #(
@@ -338,7 +341,7 @@ module basecaller #(
   ) u_min_search (
     .clk        (search_clk),
     .rst_n      (rst_q),
-    .start      (search_start),
+    .start      (search_start_copy),
     .metrics    (metrics),
     .done       (search_done),
     .best_state (best_state)

@@ -4,14 +4,13 @@ module bc_acs_array #(
 ) (
   input  logic                       clk,
   input  logic                       rst_q,
-  input  logic                       psum_load,
+  input  logic [3:0]                 psum_load,
   input  logic [511:0]               partial_sum,
-  input  logic                       p3_write,
-  input  logic [1:0]                 p3_word,
+  input  logic [15:0]                p3_word_write,
   input  logic [31:0]                p3_data,
   output logic [127:0]               p3,
-  input  logic                       step,
-  input  logic                       load,
+  input  logic [3:0]                 step,
+  input  logic [3:0]                 load,
   input  logic [64*METRIC_WIDTH-1:0] load_metrics,
   output logic [64*METRIC_WIDTH-1:0] metrics,
   output logic [127:0]               decisions
@@ -31,8 +30,7 @@ module bc_acs_array #(
     bc_penalty_bank u_bank (
       .clk           (clk),
       .rst_q         (rst_q),
-      .p3_write      (p3_write),
-      .p3_word       (p3_word),
+      .word_write    (p3_word_write[4*bank +: 4]),
       .p3_data       (p3_data),
       .label_penalty (label_penalty[bank])
     );
@@ -45,6 +43,8 @@ module bc_acs_array #(
     end
   end
 
+  // Each quarter of the units takes its bank's penalties and its own copy of
+  // the partial-sum load, step and load strobes
   for (genvar state = 0; state < 64; state++) begin : g_state
     localparam int LABEL = state / 16;
     localparam int FIRST_PREDECESSOR = 4 * (state % 16);
@@ -54,11 +54,11 @@ module bc_acs_array #(
       .METRIC_WIDTH(METRIC_WIDTH)
     ) u_unit (
       .clk                 (clk),
-      .psum_load           (psum_load),
+      .psum_load           (psum_load[BANK]),
       .partial_sum         (partial_sum[8*state +: 8]),
       .penalties           (label_penalty[BANK][32*LABEL +: 32]),
-      .step                (step),
-      .load                (load),
+      .step                (step[BANK]),
+      .load                (load[BANK]),
       .load_metric         (load_metrics[METRIC_WIDTH*state +: METRIC_WIDTH]),
       .predecessor_metrics (metrics[METRIC_WIDTH*FIRST_PREDECESSOR +: 4*METRIC_WIDTH]),
       .metric              (metrics[METRIC_WIDTH*state +: METRIC_WIDTH]),

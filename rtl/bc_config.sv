@@ -30,7 +30,7 @@ module bc_config (
   output logic [255:0] p1,
   output logic [255:0] p2,
   output logic         p3_write,
-  output logic [1:0]   p3_word,
+  output logic [15:0]  p3_word_write,
   output logic [31:0]  p3_data,
   input  logic [127:0] p3,
   output logic         gating_enable,
@@ -222,8 +222,23 @@ module bc_config (
 
   // Write P3 into the ACS array, which holds it among the units
   assign p3_write = p_valid && p_write && (p_select[PENALTY_WORDS-1:HELD_WORDS] != 4'd0);
-  assign p3_word = p_address[1:0];
   assign p3_data = p_data;
+
+  // Copy the P3 write strobe for each bank, one module each, so that every
+  // copy drives the enables of its own bank's 128 flops alone. From one
+  // register it failed by 59 ps at 1000 ps in run recovery. The copies run on
+  // this unit's clock like their originals.
+  for (genvar bank = 0; bank < 4; bank++) begin : g_p3_copy
+    bc_p3_write_copy u_copy (
+      .clk        (clk),
+      .rst_q      (rst_q),
+      .slot_busy  (slot_busy),
+      .l_valid    (l_valid),
+      .l_write    (l_write),
+      .l_select   (l_select[PENALTY_WORDS-1:HELD_WORDS]),
+      .word_write (p3_word_write[4*bank +: 4])
+    );
+  end
 
   // A penalty read carries zero data from decode, so the selected word is ORed onto it
   always_comb begin

@@ -38,7 +38,6 @@ module bc_ingress (
   output logic        l_snapshot_read,
   output logic [5:0]  l_well,
   output logic        p_pulse,
-  output logic        p_load,
   output logic        p_snapshot,
   output logic        a_pulse,
   output logic        a_snapshot_write,
@@ -47,7 +46,10 @@ module bc_ingress (
   output logic        w_bank,
   output logic [7:0]  w_position,
   output logic [1:0]  w_color,
-  output logic        search_start,
+  output logic [3:0]  quarter_psum_load,
+  output logic [3:0]  quarter_load,
+  output logic [3:0]  quarter_step,
+  output logic [3:0]  search_start_copy,
   output logic        search_busy,
   output logic        data_enable
 );
@@ -150,7 +152,6 @@ module bc_ingress (
   logic [1:0]  l_color;
   logic        l_bank;
   logic        p_close;
-  logic        p_first;
   logic        p_end;
   logic        p_overlap;
   logic [5:0]  p_well;
@@ -167,6 +168,7 @@ module bc_ingress (
   logic        pipe_busy;
   logic        advance;
   logic [2:0]  search_delay;
+  logic        search_start;
 
   // Register the reset at the west edge
   always_ff @(posedge clk) begin
@@ -426,7 +428,6 @@ module bc_ingress (
   // Load stage P for the partial sums and metric load
   always_ff @(posedge data_clk) begin
     if (l_pulse) begin
-      p_first <= l_first;
       p_snapshot <= l_snapshot;
       p_end <= l_end;
       p_overlap <= l_overlap;
@@ -436,8 +437,6 @@ module bc_ingress (
       p_bank <= l_bank;
     end
   end
-
-  assign p_load = p_pulse && p_first;
 
   // Load stage A for the step and snapshot write
   always_ff @(posedge data_clk) begin
@@ -477,6 +476,41 @@ module bc_ingress (
   end
 
   assign search_busy = search_start || (search_delay != 3'd0);
+
+  // Copy the partial-sum load, step and load strobes for each quarter of the
+  // ACS array, the 16 units that one P3 bank serves. From single registers
+  // they spread across the die to every unit, and run recovery timed at
+  // 1000 ps failed the partial-sum load by 35 ps. The step also failed after
+  // the clock tree at 900 MHz. The copies run on the data clock of their
+  // originals, so that they change in the same cycles, also under reset, and
+  // each is a module of its own, so that synthesis does not merge them.
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_acs_copy
+    bc_acs_strobe_copy u_copy (
+      .clk       (data_clk),
+      .rst_q     (rst_q),
+      .advance   (advance),
+      .l_pulse   (l_pulse),
+      .l_first   (l_first),
+      .psum_load (quarter_psum_load[quarter]),
+      .load      (quarter_load[quarter]),
+      .step      (quarter_step[quarter])
+    );
+  end
+
+  // Copy the search start for each group of four first-stage comparators of
+  // the minimum search, 52 flops each. From one register it failed by 34 ps at
+  // 1000 ps in run recovery.
+  for (genvar group = 0; group < 4; group++) begin : g_search_copy
+    bc_search_start_copy u_copy (
+      .clk     (data_clk),
+      .rst_q   (rst_q),
+      .advance (advance),
+      .p_close (p_close),
+      .a_pulse (a_pulse),
+      .a_end   (a_end),
+      .start   (search_start_copy[group])
+    );
+  end
 
   // Open the data gate for every register change
   assign data_enable = accept | skid_valid | advance | search_busy;

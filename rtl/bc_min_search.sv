@@ -4,7 +4,7 @@ module bc_min_search #(
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
-  input  logic                       start,
+  input  logic [3:0]                 start,
   input  logic [64*METRIC_WIDTH-1:0] metrics,
   output logic                       done,
   output logic [5:0]                 best_state
@@ -66,10 +66,13 @@ module bc_min_search #(
     assign first_value_next[group] = value[first_index_next[group]];
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      first_value <= first_value_next;
-      first_index <= first_index_next;
+  // Load groups 4c to 4c+3 on their own copy of the start
+  for (genvar group = 0; group < 16; group++) begin : g_first_load
+    always_ff @(posedge clk) begin
+      if (start[group / 4]) begin
+        first_value[group] <= first_value_next[group];
+        first_index[group] <= first_index_next[group];
+      end
     end
   end
 
@@ -109,7 +112,7 @@ module bc_min_search #(
       second_valid <= 1'b0;
       done <= 1'b0;
     end else begin
-      first_valid <= start;
+      first_valid <= start[0];
       second_valid <= first_valid;
       done <= second_valid;
     end

@@ -2,8 +2,7 @@
 module bc_penalty_bank (
   input  logic         clk,
   input  logic         rst_q,
-  input  logic         p3_write,
-  input  logic [1:0]   p3_word,
+  input  logic [3:0]   word_write,
   input  logic [31:0]  p3_data,
   output logic [127:0] label_penalty
 );
@@ -14,7 +13,7 @@ module bc_penalty_bank (
       label_penalty <= '0;
     end else begin
       for (int word = 0; word < 4; word++) begin
-        if (p3_write && (p3_word == 2'(word))) begin
+        if (word_write[word]) begin
           for (int label = 0; label < 4; label++) begin
             label_penalty[32*label + 8*word +: 8] <= p3_data[8*label +: 8];
           end

@@ -56,6 +56,7 @@ module bc_traceback (
   logic [15:0] work_first_index;
   logic [8:0]  work_call_limit;
   logic        start;
+  logic        read_start;
   logic [5:0]  start_state;
   logic [7:0]  start_position;
   logic [1:0]  decision;
@@ -106,7 +107,16 @@ module bc_traceback (
     end
   end
 
-  assign start = !active && (pending[trace_bank] || (search_done && (search_bank == trace_bank)));
+  // Start on a pending result or on a search that ends now
+  bc_trace_start u_start (
+    .active      (active),
+    .pending     (pending),
+    .search_done (search_done),
+    .search_bank (search_bank),
+    .trace_bank  (trace_bank),
+    .start       (start)
+  );
+
   assign start_state = pending[trace_bank] ? info_best[trace_bank] : best_state;
   assign start_position = 8'(info_length[trace_bank] - 9'd1);
 
@@ -157,15 +167,32 @@ module bc_traceback (
     end
   end
 
+  // Decode the start a second time for the survivor read enable alone. In run
+  // recovery timed at 1000 ps, the start net, buffered out to the 45 flops
+  // that it loads, brought the search result to the survivor bank address
+  // 84 ps late. A module of its own keeps the copy apart in synthesis.
+  bc_trace_start u_read_start (
+    .active      (active),
+    .pending     (pending),
+    .search_done (search_done),
+    .search_bank (search_bank),
+    .trace_bank  (trace_bank),
+    .start       (read_start)
+  );
+
   // Read the next position, or the same one again after a stall
-  assign read_enable = start || (active && !finish);
+  assign read_enable = read_start || (active && !finish);
 
   // Request the store clock from registers alone. The read enable decodes the
   // start late in the cycle, too late for the store gate's enable, so the gate
   // opens whenever a read may follow and the SRAM enables pick the cycles.
   assign read_request = active || (|pending) || search_done;
   assign read_bank = trace_bank;
-  assign read_address = start ? start_position : (accept ? position - 8'd1 : position);
+
+  // Select the address by the active bit. An idle traceback either starts or
+  // reads nothing, so its address can be the start position in every idle
+  // cycle, and the start decode stays off the address.
+  assign read_address = active ? (accept ? position - 8'd1 : position) : start_position;
 
   // Queue the call words
   assign color = colors[trace_bank][position];

@@ -235,7 +235,7 @@ Check           Result                                                  Status
 reset_x         every control output known in all 536 samples after
                 reset, 24 of 24 calls                                   pass
 vt_share        SLVT 0.88% (1,103 of 125,294 cells)                     pass
-utilization     48.02% at the floorplan, 51.20% routed, outline kept    pass
+utilization     48.02% at the floorplan, 50.88% routed, outline kept    pass
 check_floorplan outline, macros, 119 of 119 pins on the pin plan,
                 chains and layers of the final layout                   pass
 clock_skew      ACS metric registers 22.9 ps at SS (budget 38.5 ps),

@@ -175,7 +175,7 @@ clock tree, port buffers, tie copies   848, 118, 67         848, 118, 67
 all inserted cells                     7,680 (1,370.71)     6,000 (1,251.02)
 cells routed                           125,294              123,614
 standard-cell area (um2)               14,762               14,642
-utilization, routed                    51.20%               50.93%
+utilization, routed                    50.88%               50.61%
 wire (um)                              640,411              641,184
 full load TT: clock / regs / comb      4.701 / 6.053 /      4.698 / 6.063 /
 (mW)                                   29.465               29.408

@@ -20,9 +20,15 @@ model = ["tb/models/fakeram7_64x256.sv"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
+# The 1 GHz grade's period in func. -D period_ps=1111 times the same layout at
+# the 900 MHz grade's period.
+[vars]
+period_ps = "1000"
+
 [[mode]]
 name = "func"
 sdc = ["flow/basecaller.sdc"]
+vars = { CLOCK_PERIOD_PS = "$period_ps" }
 
 [[mode]]
 name = "shift"
@@ -39,7 +45,7 @@ workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 
-# Reset: its delay leaves rst_n to call_valid, the tighter of its two output paths, inside 468 ps
+# Reset: its delay leaves rst_n 357 ps to call_valid and 467 ps to rec_ready, its two feed-through arcs
 [[timing.port]]
 name = "rst_n"
 input_ns = [0.0, 0.18]
@@ -51,7 +57,7 @@ name = "clk_core"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
-# Scan ports: 20% of the period on each side
+# Scan ports: 222.2 ps on each side in func, 20% of the 900 MHz period, fixed by the tester and the neighbours
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]

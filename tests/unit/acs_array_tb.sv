@@ -20,6 +20,7 @@ module acs_array_tb;
   logic [64*METRIC_WIDTH-1:0] load_metrics = '0;
   logic [64*METRIC_WIDTH-1:0] metrics;
   logic [127:0]               decisions;
+  logic [15:0]                p3_word_write;
 
   logic [127:0] model_p3 = '0;
   int     model_partial_sum [64];
@@ -42,20 +43,22 @@ module acs_array_tb;
   bc_acs_array #(
     .METRIC_WIDTH(METRIC_WIDTH)
   ) dut (
-    .clk          (clk),
-    .rst_q        (rst_q),
-    .psum_load    (psum_load),
-    .partial_sum  (partial_sum),
-    .p3_write     (p3_write),
-    .p3_word      (p3_word),
-    .p3_data      (p3_data),
-    .p3           (p3),
-    .step         (step),
-    .load         (load),
-    .load_metrics (load_metrics),
-    .metrics      (metrics),
-    .decisions    (decisions)
+    .clk           (clk),
+    .rst_q         (rst_q),
+    .psum_load     ({4{psum_load}}),
+    .partial_sum   (partial_sum),
+    .p3_word_write (p3_word_write),
+    .p3_data       (p3_data),
+    .p3            (p3),
+    .step          ({4{step}}),
+    .load          ({4{load}}),
+    .load_metrics  (load_metrics),
+    .metrics       (metrics),
+    .decisions     (decisions)
   );
+
+  // Drive every bank's word write from the one write port of the stimulus
+  assign p3_word_write = {4{p3_write ? 4'(1 << p3_word) : 4'd0}};
 
   always #5 clk = ~clk;
 

@@ -27,7 +27,7 @@ module min_search_tb;
   ) dut (
     .clk        (clk),
     .rst_n      (rst_n),
-    .start      (start),
+    .start      ({4{start}}),
     .metrics    (metrics),
     .done       (done),
     .best_state (best_state)

@@ -42,14 +42,14 @@ Each figure names the run that gave it. The run table and the records of the run
 | Port registers | within 5% of the period of the mean | worst 39.7 ps from the mean | recovery, `signoff` clocks |
 | Clock-pin slew | 60 ps at TT | 30.4 ps, on 5,209 register clock pins | recovery, `signoff` clocks |
 | Pin plan | fixed edge, layer and position for every signal pin, buses in index order, records alone on the abutted west edge | 119 of 119 pins on the plan in the placed and final layout and in the LEF | recovery, own checks check_floorplan and views_check |
-| Pulse records in | input 445 ps, ready out 500 ps | in the SDC; worst input path +46.9 ps at SS | recovery, final stage report |
-| Base calls out | output 610 ps, ready in 555 ps | in the SDC; worst output path +79.1 ps at SS (`rst_n` to `call_valid`) | recovery, final stage report |
+| Pulse records in | input 445 ps, ready out 500 ps | in the SDC; worst `rec_valid`, `rec_data` path +147.7 ps and worst `rec_ready` path +158.7 ps at SS | recovery, integration notes (Timing at the boundary) |
+| Base calls out | output 610 ps, ready in 555 ps | in the SDC; worst `call_ready` path +45.1 ps and worst `call_valid`, `call_data` path +79.1 ps (`rst_n` to `call_valid`) at SS | recovery, integration notes (Timing at the boundary) |
 | Timing views | never more optimistic than flat timing beyond a stated tolerance (2 ps), func and shift | setup and hold of every timed port within -0.29 to +0.59 ps of flat at SS, TT and FF, in func (117 ports) and in shift (118 ports) | recovery, views check |
 | Delivered SDC | port slacks of the sign-off SDC within 1 ps, every corner and mode | within 0.01 ps, same reference register as sign-off | recovery, views check |
 | Hold buffers on scan hops | fewer than 10% of run handoff's 1,764 | 49 (2.8%) | recovery, `checks/cell_purpose.py` |
 | Standard-cell area and power | lower than run handoff's (14,762 um2, 40.215 mW at full load and TT) | 14,642 um2, 40.166 mW | recovery, `signoff` size, `make power` |
 | Throughput | at least 0.85 new pulses per cycle | 0.8716, on the RTL and on the final netlist | recovery, `signoff` bench; `make power` |
-| Outline | 270.648 x 170.100 um (46,030 to 46,045 um2), 48% starting utilization | 46,037 um2, 48.02% at the floorplan, 50.93% routed | recovery, `signoff` goals; own check utilization |
+| Outline | 270.648 x 170.100 um (46,030 to 46,045 um2), 48% starting utilization | 46,037 um2, 48.02% at the floorplan, 50.61% routed (macros and logic cells over the core area, without taps, end caps and fill) | recovery, `signoff` goals; own check utilization |
 | Cells | requirements' estimate about 48,000; planned 122,568 after trial synthesis; size check at most 144,000 (1.5 times the specification's 96,000) | 122,894 synthesized (117,614 without buffers and ties), 123,614 routed | recovery, `signoff` size (the plan, section Cell count) |
 | Layers | M1-M7 signal, M8-M9 power | no signal above M7; supplies on the M1 and M2 rails and M8-M9 | recovery, `signoff` routing |
 | Static IR drop | 2.5% per rail | 0.559% VDD, 0.781% VSS at TT on the workload's power | recovery, `signoff` ir |
