@@ -222,12 +222,11 @@ open until that trial shows the case closed.
        470 ps saturating add into stage P, whose logic already takes about
        770 ps with the broadcast, against about 940 ps available.
      - serious
-     - The register is dropped. The saturation is folded into the compare,
-       ``min(255, s + P3[d]) = s + min(~s, P3[d])``, so the candidate
-       difference needs no saturating add and stage P is unchanged (the
+     - The register is dropped and stage P is unchanged. The saturating add
+       stays in stage A, and placement repair with a 20 ps margin and SLVT
+       on the cells that miss closes the P3 and partial-sum groups (the
        plan, section 1 GHz grade, Compare).
-     - Equivalence proof of the new ACS unit against the old one; the placed
-       trials' stage-P paths
+     - The placed trials (run place_margin: +18.9 and +19.3 ps)
    * - 20
      - The branch-metric register would add 1,536 flops, 560 um2, four
        times the ``p_pulse`` loads and 1,536 more ACS clock sinks against a

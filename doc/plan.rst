@@ -1428,15 +1428,14 @@ Path groups at 1,000 ps
        then takes about 470 ps (from the partial-sum register's QN at 519
        ps to the branch metric at 991 ps) before the candidate add and the
        compare, all in the loop's cycle.
-     - Take the saturating add out of the compare (see Compare below). The
-       compare then needs only ``min(255 - s, P3[d])``, an 8-bit compare
-       and mux of two registers, beside the trellis wire. Needs 89.2.
+     - Placement repair with a 20 ps margin and SLVT on the cells that miss
+       (see Compare below). Needs 89.2.
    * - Partial sum to candidate
      - +27.7
      - -83.3
      - The partial-sum register's QN drives 13 loads (122 ps), and the same
        saturating add follows.
-     - The same change to the compare. Needs 83.3.
+     - The same repair. Needs 83.3.
    * - To SRAMs
      - +26.9
      - -84.1
@@ -1476,10 +1475,10 @@ Path groups at 1,000 ps
        (132 ps, then 88 ps), a BUFx16f carries the net to the four units
        (103 ps), and the unit's add, compare, select and load mux take
        618 ps in LVT.
-     - One carry chain behind the late metrics instead of two (see Compare
-       below), SLVT by repair on the loop cells that still miss, and a
-       stronger launch stage on the trellis nets. Needs 77.6 against the 20
-       ps kept, and 113 against the logic target.
+     - SLVT by repair on the loop cells that miss and a stronger launch stage
+       on the trellis nets, with the placement margin (see Compare below).
+       Needs 77.6 against the 20 ps kept, and 113 against the logic
+       target.
    * - To outputs
      - +79.1
      - -31.9
@@ -1507,28 +1506,31 @@ sign-off timing, where ``call_ready`` has +45.1 ps at 1,111 ps.
 Compare
 ~~~~~~~
 
-Today each unit first adds its branch metric to the low byte of each
-predecessor metric, then subtracts the low sums of each pair, and only then
-picks the pair's result. The late metrics pass two chained carry chains, and
-the branch metric a third, the saturating add of the partial sum ``s`` and
-``P3[d]``, ahead of both.
+Each unit first adds its branch metric to the low byte of each predecessor
+metric, then subtracts the low sums of each pair, and only then picks the
+pair's result from four precomputed upper-bit differences. The late metrics
+pass two chained carry chains, and the branch metric a third, the saturating
+add of the partial sum and ``P3[d]``, ahead of both.
 
-Saturation at 255 can be written as ``min(255, s + P3[d]) = s + min(255 - s,
-P3[d])``, and ``255 - s`` is the inverted 8-bit partial sum. Write ``m_d =
-min(~s, P3[d])``. The candidate of ``d`` is ``p_d + s + m_d``, so for two
-candidates ``c_a - c_b = (p_a - p_b) + (m_a - m_b)`` modulo ``2^W``, and
-``s`` drops out. Each pair's precedes bit is then the top bit of a sum of
-four terms, ``p_a``, the inverted ``p_b``, ``m_a`` and the inverted ``m_b``
-(with the two carries in), which is two carry-save levels and one W-bit carry
-chain. ``m_d`` comes from the partial-sum and P3 registers through one 8-bit
-compare and a mux, while the metrics cross the trellis. The selected metric
-``p_d + (s + m_d)`` is formed beside the compare, since ``s + m_d`` never
-exceeds 255 and is ready early, and is needed only at the final mux. The
-function is unchanged, so no register and no stage is added, and stage P is
-not touched.
+A compare that takes each pair's precedes bit as the top bit of the
+three-operand sum ``p_a - p_b + (bm_a - bm_b)`` passes the late metrics
+through one carry-save level and one carry chain. Unit alone, synthesized as
+the flow does and timed at SS in LVT, it cut the path from the predecessor
+metrics to the metric register from 519.6 to 406.2 ps, and it was proved
+equal to the present unit at ``METRIC_WIDTH`` 11 and 12 (run compare_csa).
+It gives every pair its own W-bit adder, where the present compare shares
+the low sums among the three pairs of each candidate, so each unit grew from
+1,341 to 2,225 cells and the block from 122,901 to 179,652 cells, beyond the
+size check's 144,000 and the outline's room. The compare therefore stays as
+it is, and the loop, P3 and partial-sum groups are closed by placement repair
+with a margin, with SLVT on the cells that miss.
 
-The new unit is proved equal to the old one at ``METRIC_WIDTH`` 11 and 12,
-and the unit alone is timed before and after at SS in LVT.
+Placement repairs setup with ideal clocks. It takes every path 20 ps short of
+the period, for the skew and OCV that the tree adds and the loop slack that
+this plan keeps. With that margin, the placed loop had +26.9 ps, the P3 and
+partial-sum groups +18.9 and +19.3 ps, and SLVT took 2.8% of the cells, where
+without it they had +11.7, -1.8 and -1.3 ps with 2.6% (runs place_margin and
+place_copies).
 
 A trial is judged at placement, with scan flops, clock gates, OCV and
 uncertainty in, until its placed timing at SS is within 50 ps (5% of the
@@ -1610,12 +1612,12 @@ share ``x`` of the cells moves from LVT to SLVT, each leakage grows by about
 15% only at ``x`` = 0.45. The SLVT share is therefore bound by the cap and not
 by the idle ratio.
 
-The gain of each group is booked apart from SLVT: the compare, the strobe
-copies, the start copy and the egress region are RTL and placement fixes,
-and only the loop and the metric-to-search group count on SLVT. About 339
-cells of each unit lie on loop paths within 11% of the longest in run
-recovery's netlist, 21,700 in all, which is under the cap of about 30,900
-but leaves little room, so the compare must carry most of the loop's gain.
+The gain of each group is booked apart from SLVT: the strobe copies, the
+start copy and the egress box are RTL and placement fixes, and the loop, the
+P3, partial-sum and metric-to-search groups count on SLVT. About 339 cells of
+each unit lie on loop paths within 11% of the longest in run recovery's
+netlist, 21,700 in all, which is under the cap of about 30,900 but leaves
+little room.
 
 Throughput
 ~~~~~~~~~~
@@ -1623,9 +1625,11 @@ Throughput
 The locked bench fails any full-load window that loses more cycles than it has
 well switches, and the workload already loses one cycle a switch (224 new
 pulses in 257 cycles). No fix of this grade adds a pipeline stage or a
-register on a data path. The compare is the same function, the strobe copies
-are exact copies of existing registers, and the start copy is a copy of
-combinational logic. Each trial's workload run records its lost cycles.
+register on a data path. The strobe copies are exact copies of existing
+registers, the start copy is a copy of combinational logic, and the
+traceback gate takes decode's record valid bit in place of the burst start
+and close decisions, which are true only while that bit is. Each trial's
+workload run records its lost cycles.
 
 Ports
 ~~~~~

@@ -9,10 +9,11 @@ read_sdc flow/basecaller_flow.sdc
 # Take out the synthesis buffers, which repair sizes better once cells have places
 remove_buffers
 
-# Fence the egress in a box beside its east pins, above survivor bank 1, so
+# Hold the egress in a box beside its east pins, above survivor bank 1, so
 # that call_ready reaches its 64 selects and rst_n the call_valid gate without
-# running 130 um into the die and back. The placers honour only an exclusive
-# region with a group.
+# running 130 um into the die and back. Its cells stand on a grid in the box
+# and stay firm through global placement, which places the rest around them.
+# A fence instead made the placer diverge (GPL-0305).
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set survivor_top 0
@@ -21,25 +22,35 @@ foreach inst [$block getInsts] {
     set survivor_top [expr {max($survivor_top, [[$inst getBBox] yMax])}]
   }
 }
-set egress_size [ord::microns_to_dbu 14.0]
-set egress_south [expr {$survivor_top + [ord::microns_to_dbu 2.0]}]
-set egress_region [odb::dbRegion_create $block egress]
-$egress_region setRegionType EXCLUSIVE
-odb::dbBox_create $egress_region [expr {[$core xMax] - $egress_size}] $egress_south \
-  [$core xMax] [expr {$egress_south + $egress_size}]
-set egress_group [odb::dbGroup_create $egress_region egress]
-set egress_cells 0
+set egress_cells {}
 foreach inst [$block getInsts] {
   if {[string match u_egress/* [$inst getName]]} {
-    $egress_group addInst $inst
-    incr egress_cells
+    lappend egress_cells $inst
   }
 }
-puts "place_global: $egress_cells egress cells held beside the east pins"
+set egress_size [ord::microns_to_dbu 16.0]
+set egress_west [expr {[$core xMax] - $egress_size}]
+set egress_south [expr {$survivor_top + [ord::microns_to_dbu 2.0]}]
+set columns [expr {int(ceil(sqrt([llength $egress_cells])))}]
+set pitch [expr {$egress_size / $columns}]
+set index 0
+foreach inst $egress_cells {
+  set x [expr {$egress_west + ($index % $columns) * $pitch}]
+  set y [expr {$egress_south + ($index / $columns) * $pitch}]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus FIRM
+  incr index
+}
+puts "place_global: [llength $egress_cells] egress cells held beside the east pins"
 
 # Place routability driven. Timing-driven placement took ten times as long
 # here, and repair after plain placement met timing better.
 global_placement -routability_driven -density 0.60
+
+# Free the egress cells for legalization and repair
+foreach inst $egress_cells {
+  $inst setPlacementStatus PLACED
+}
 
 # Stitch the chains
 source flow/scan_stitch.tcl

@@ -55,6 +55,7 @@ module basecaller #(
   logic        burst_start;
   logic        start_bank;
   logic        burst_close;
+  logic        record_waiting;
   logic        close_bank;
   logic [5:0]  close_well;
   logic [15:0] close_first_index;
@@ -214,6 +215,7 @@ module basecaller #(
     .burst_start       (burst_start),
     .start_bank        (start_bank),
     .burst_close       (burst_close),
+    .record_waiting    (record_waiting),
     .close_bank        (close_bank),
     .close_well        (close_well),
     .close_first_index (close_first_index),
@@ -383,6 +385,7 @@ module basecaller #(
     .burst_start       (burst_start),
     .start_bank        (start_bank),
     .burst_close       (burst_close),
+    .record_waiting    (record_waiting),
     .close_bank        (close_bank),
     .close_well        (close_well),
     .close_first_index (close_first_index),

@@ -24,6 +24,7 @@ module bc_ingress (
   output logic        burst_start,
   output logic        start_bank,
   output logic        burst_close,
+  output logic        record_waiting,
   output logic        close_bank,
   output logic [5:0]  close_well,
   output logic [15:0] close_first_index,
@@ -355,6 +356,9 @@ module bc_ingress (
   assign start_bank = !bank_q;
 
   assign burst_close = close_old || (issue_pulse && ends);
+
+  // Tell the traceback gate, from a register, that decode may start or close a burst
+  assign record_waiting = record_valid;
   assign close_bank = close_old ? bank_q : burst_bank;
   assign close_well = close_old ? well_q : well;
   assign close_first_index = close_old ? first_index_q : burst_first_index;

@@ -5,6 +5,7 @@ module bc_traceback (
   input  logic         burst_start,
   input  logic         start_bank,
   input  logic         burst_close,
+  input  logic         record_waiting,
   input  logic         close_bank,
   input  logic [5:0]   close_well,
   input  logic [15:0]  close_first_index,
@@ -268,7 +269,12 @@ module bc_traceback (
   // Keep responses out of the egress while a bank turn depends on its room
   assign hold_responses = turn || (active && (position < 8'(TURN_WINDOW)));
 
-  // Open the gate for every register change
-  assign clock_enable = start | active | search_done | burst_close | burst_start | w_pulse | queue_taken;
+  // Open the gate for every register change. A burst starts or closes only
+  // while decode holds a record, so the gate takes decode's record valid bit
+  // in place of the start and close decisions. Those depend on the admission
+  // and the egress room, and that path ran through the egress, the traceback
+  // and the ingress back to the gate, 113.5 ps short at the tree stage at
+  // 1000 ps (run base_1ghz).
+  assign clock_enable = start | active | search_done | record_waiting | w_pulse | queue_taken;
 
 endmodule
