@@ -55,12 +55,13 @@ signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
 
 # Write the idle and full-load power reports of the final database at TT and SS,
-# with the activity of each window of the workload, into POWER_DIR
+# with the activity of each window of the workload, into POWER_DIR.
+# POWER_PERIOD_NS=1.111 reports the same layout at the 900 MHz grade's period.
 POWER_DB ?= build/flow/final.odb
 POWER_SPEF ?= build/flow/6_final.spef
 POWER_DIR ?= build/flow/power
 power:
-	$(PYTHON) checks/power.py $(POWER_DB) --spef $(POWER_SPEF) --out $(POWER_DIR)
+	$(PYTHON) checks/power.py $(POWER_DB) --spef $(POWER_SPEF) --out $(POWER_DIR) $(if $(POWER_PERIOD_NS),--period-ns $(POWER_PERIOD_NS))
 
 # Draw the README picture from the final database. Name the run and its
 # commit in the title, for example PICTURE_TITLE="run closure, commit 27aa32d".

@@ -108,7 +108,7 @@ def cut_windows(tally, dump, figures, activity):
 # Report one window at one corner with openroad
 def session(tally, database, spef, vcd, corner, report, log):
     env = {"CHECK_DB": database, "CHECK_VCD": vcd, "CHECK_SCOPE": SCOPE, "CHECK_REPORT": report,
-           "CHECK_SPEF": spef or "", "CHECK_CORNER": corner}
+           "CHECK_SPEF": spef or "", "CHECK_CORNER": corner, "CLOCK_PERIOD_PS": f"{1000.0 * PERIOD_NS:g}"}
     label = f"openroad power of {os.path.basename(report)}"
     status = run(tally, openroad_command(os.path.join(ROOT, "checks", "power.tcl"), 1), log, 1800, label, env)
     if status != 0 or not os.path.exists(report + ".units.tsv"):
@@ -327,13 +327,19 @@ def summary_lines(summary):
 
 
 def main():
+    global PERIOD_NS
     parser = argparse.ArgumentParser(description="Idle and full-load power reports at TT and SS with their activity")
     parser.add_argument("database", nargs="?", default="build/flow/final.odb")
     parser.add_argument("--spef", help="extracted parasitics; placement estimates without it")
     parser.add_argument("--netlist", help="simulate this netlist instead of writing one from the database")
     parser.add_argument("--out", default="build/flow/power")
+    parser.add_argument("--period-ns", type=float, default=PERIOD_NS,
+                        help="clock period of the workload and of the constraints, such as 1.111 for the 900 MHz grade")
     arguments = parser.parse_args()
     os.chdir(ROOT)
+
+    # Take the period for the simulation and the constraints alike
+    PERIOD_NS = arguments.period_ns
 
     tally = Tally("power")
     out = os.path.abspath(arguments.out)

@@ -42,6 +42,7 @@ module basecaller #(
   logic [31:0] config_data;
   logic        error_gap;
   logic        error_overrun;
+  logic        overrun_possible;
   logic        error_unclosed;
   logic        error_orphan;
   logic        error_type;
@@ -206,6 +207,7 @@ module basecaller #(
     .config_data       (config_data),
     .error_gap         (error_gap),
     .error_overrun     (error_overrun),
+    .overrun_possible  (overrun_possible),
     .error_unclosed    (error_unclosed),
     .error_orphan      (error_orphan),
     .error_type        (error_type),
@@ -256,6 +258,7 @@ module basecaller #(
     .config_data      (config_data),
     .error_gap        (error_gap),
     .error_overrun    (error_overrun),
+    .overrun_possible (overrun_possible),
     .error_unclosed   (error_unclosed),
     .error_orphan     (error_orphan),
     .error_type       (error_type),

@@ -8,6 +8,7 @@ module bc_config (
   input  logic [31:0]  config_data,
   input  logic         error_gap,
   input  logic         error_overrun,
+  input  logic         overrun_possible,
   input  logic         error_unclosed,
   input  logic         error_orphan,
   input  logic         error_type,
@@ -299,7 +300,11 @@ module bc_config (
 
   assign read_credit = credit_count != 2'd0;
 
-  // Open the gate for every register change
-  assign clock_enable = slot_busy | (error_event != 6'd0) | response_taken;
+  // Open the gate for every register change. A possible overrun stands in for
+  // the overrun itself, whose issue decision waits on the admission through
+  // the traceback and the egress. From the egress to this gate, clocked near
+  // the root, that path was 44.1 ps short at the tree stage at 1000 ps (run
+  // place_margin).
+  assign clock_enable = slot_busy | ((error_event & 6'b111101) != 6'd0) | overrun_possible | response_taken;
 
 endmodule

@@ -15,6 +15,7 @@ module bc_ingress (
   output logic [31:0] config_data,
   output logic        error_gap,
   output logic        error_overrun,
+  output logic        overrun_possible,
   output logic        error_unclosed,
   output logic        error_orphan,
   output logic        error_type,
@@ -337,6 +338,10 @@ module bc_ingress (
   // Report errors and status
   assign error_gap = issue_member && (index != next_index_q);
   assign error_overrun = issue_pulse && ends && !last;
+
+  // Flag a possible overrun for the configuration gate without the admission,
+  // which runs through the traceback and the egress
+  assign overrun_possible = is_pulse && ends && !last;
   assign error_unclosed = close_old;
   assign error_orphan = drop_orphan;
   assign error_type = is_reserved;
@@ -516,7 +521,9 @@ module bc_ingress (
     );
   end
 
-  // Open the data gate for every register change
-  assign data_enable = accept | skid_valid | advance | search_busy;
+  // Open the data gate for every register change. A waiting record stands in
+  // for the issue and close decisions, which wait on the admission through
+  // the traceback and the egress, too late for a gate clocked near the root.
+  assign data_enable = accept | skid_valid | record_valid | pipe_busy | search_busy;
 
 endmodule
