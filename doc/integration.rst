@@ -9,6 +9,11 @@ functional mode and 10 ns in scan shift, with the detector on the same clock,
 so records cross without a synchronizer. What the block does at its ports is
 given in the interface specification.
 
+These notes describe release 1.2, the 900 MHz grade. The 1 GHz grade, at
+1,000 ps in functional mode, is not signed off yet, and its figures will
+replace these at its release. Its ports, pins, outline and port budgets are
+those given here.
+
 Every figure here comes from run recovery (commit 8ba13a1, release 1.2), one
 ``make signoff`` from a clean checkout with an empty build folder, from its
 final database with extracted parasitics, and from the hand-off views written

@@ -39,6 +39,13 @@ restitch            2026-12-26 fa01cc3 global    +15.2  0.0     +9.7     0      
 restitch_m14        2026-12-26 fa01cc3 clock     -11.1  -139.2  +13.1                   14,601
 restitch_cost       2026-12-26 0b38c0b clock     -10.5  -151.2  +10.1                   14,591
 recovery            2026-12-26 8ba13a1 final     +21.8  0.0     +9.7     0        0     14,642
+recovery_1000       2026-12-26 8ba13a1 final     -89.2  -56,514 +9.7     0        0     14,642
+base_1ghz           2026-12-26 34fee84 clock     -113.5 -834.7  +10.1                   14,680
+place_copies        2026-12-26 0677b24 placement -12.4  -19.5   -11.1
+place_margin        2026-12-27 0677b24 global    -42.6  -483.5  +10.3    0
+gates_1ghz          2026-12-27 65f4b18 global    +10.0  0.0     +9.8     0              14,808
+gain_buffer         2026-12-27 65f4b18 placement -46.8
+first_1ghz          2026-12-27 0677b24 global    -52.9  -1,521  +10.5    0
 =================== ========== ======= ========= ====== ======= ======== ======== ===== =========
 
 The records are ``place_trial.rst`` for the placement runs,
@@ -59,7 +66,12 @@ the trials of the scan stitch after the tree, which started from run
 handoff's placement, ``restitch`` and ``restitch_m14`` with the work tree of
 fa01cc3 and the first stitch cost, ``restitch_cost`` with the stitch of
 0b38c0b, ``recovery.rst`` for the run of release 1.2, built by one
-``make signoff`` from a clean checkout of 8ba13a1, ``grt_layers.rst`` for the
+``make signoff`` from a clean checkout of 8ba13a1, ``grade_1ghz.rst`` for the
+runs of the 1 GHz grade (``recovery_1000`` is run recovery's final database
+timed at 1,000 ps, ``base_1ghz`` ran 34fee84 with the constraints at 1,000
+ps, ``place_copies`` ran 0677b24 without the placement margin,
+``gain_buffer`` ran 65f4b18 with gain buffering at placement, and
+``first_1ghz`` was a clean run of 0677b24 stopped in detailed routing), ``grt_layers.rst`` for the
 global route and ``route_first.rst`` for the detailed route and the final
 database, timed on its extracted SPEF. ``pdn_m8_m9.rst`` records the grid on
 M8 and M9, placed on the floorplan of ``place_select_w11`` with that run's

@@ -8,29 +8,41 @@ metric snapshot of each of 64 wells so that the next burst resumes where the
 last one overlapped, traces the survivors back from the best state, and sends
 one 32-bit call word for every pulse. Configuration records in the same stream
 write the emission tables and the penalty and control registers and are read
-back on the call stream. The block is flat on ASAP7 with seven SRAM macros and
-is timed at 900 MHz (`clk_core`, 1,111 ps) at SS 0.63 V 100 C.
+back on the call stream. The block is flat on ASAP7 with seven SRAM macros.
+Main builds the 1 GHz grade (`clk_core`, 1,000 ps at SS 0.63 V 100 C).
+Release 1.2 is the 900 MHz grade (1,111 ps) and stays buildable from its
+commit.
 
 ![Layout of run recovery: SRAM macros, unit regions and pins](runs/final.png)
 
-The block is signed off. Run `recovery` built it from a fresh clone of
-commit 8ba13a1 with an empty build folder by one `make signoff
-SIGNOFF_FLAGS=--record` (208 minutes on 8 threads), from synthesis to GDS,
-and judged it with the `signoff` command in both modes at SS, TT and FF, with
-the hand-off views, the power reports and the own checks beside it. Nothing
-was rerun. The command printed SIGNOFF PASS (28 checks passed, 6 not
-applicable), and the seven own checks and the views check passed. The pending
-list is empty. Every figure below comes from that final database unless
+The 1 GHz grade is not signed off yet. Main's constraints time `func` at
+1,000 ps, and its RTL and flow carry the changes of the plan's section 1 GHz
+grade. Their trials and what is still open are in the section 1 GHz grade
+below and in `runs/grade_1ghz.rst`. No `make signoff` of main has reached a
+verdict at 1,000 ps yet. `signoff/pending` lists the setup miss that the
+trials show, and a whole run may show other misses.
+
+The last signed-off database is that of release 1.2, 900 MHz. Run `recovery`
+built it from a fresh clone of commit 8ba13a1 with an empty build folder by
+one `make signoff SIGNOFF_FLAGS=--record` (208 minutes on 8 threads), from
+synthesis to GDS, and judged it with the `signoff` command in both modes at
+SS, TT and FF, with the hand-off views, the power reports and the own checks
+beside it. Nothing was rerun. The command printed SIGNOFF PASS (28 checks
+passed, 6 not applicable), and the seven own checks and the views check
+passed. Every figure in the table below comes from that final database unless
 another run is named, and the picture above was drawn from it by `make
-picture`. That database is release 1.2 (see below).
+picture`. To build release 1.2, check out 8ba13a1 and run `make signoff`
+there.
 
-The RTL is frozen (the plan, section RTL freeze). The outline is fixed at
-270.648 x 170.100 um, and every pin stands at a fixed place of the pin plan
-(the integration notes, section Outline and ports).
+The RTL was frozen for releases 1.0 to 1.2 (the plan, section RTL freeze).
+The 1 GHz grade changes it where a path report calls for it, with the function
+held to the same locked bench. The outline is fixed at 270.648 x 170.100 um,
+and every pin stands at a fixed place of the pin plan (the integration notes,
+section Outline and ports).
 
-## Targets and results
+## Targets and results of release 1.2
 
-Each figure names the run that gave it. The run table and the records of the runs are under `runs/`; `runs/signoff.csv` holds the main figures of run recovery.
+These are the targets at 900 MHz and the figures of release 1.2. Each figure names the run that gave it. The run table and the records of the runs are under `runs/`; `runs/signoff.csv` holds the main figures of run recovery.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -65,6 +77,55 @@ Each figure names the run that gave it. The run table and the records of the run
 `METRIC_WIDTH` is 11, the narrower of the accepted widths, because it comes
 nearer the planned cell count. The candidate spread of 1,020 still fits the
 modulo compare at 11 bits, and the `spread` case drives it.
+
+## 1 GHz grade
+
+The 1 GHz grade closes the same block at 1,000 ps at SS, with every other
+target of release 1.2 kept (the plan, section 1 GHz grade, which derives the
+budgets; the design review, rows 18 to 25). It is not signed off yet. These
+changes are on main, each with the path that called for it (runs in
+`runs/grade_1ghz.rst`):
+
+- The pipeline strobes that fanned out from one register across the die have
+  copies: the partial-sum load, step and load per quarter of the ACS array,
+  the P3 write per bank and the search start per group of the minimum search
+  (`p_write` -58.9, `p_pulse` -34.5, `w_pulse` -34.4 ps in run
+  recovery_1000).
+- The traceback's start decode is off the survivor bank's address (-84.1 ps
+  into `addr_in`, run recovery_1000; +67.6 ps placed in run place_margin).
+- The traceback, configuration and ingress gates open on registers, not on
+  the admission through the traceback and the egress (-113.5 ps at the tree
+  stage of run base_1ghz, -44.1 ps in run place_margin).
+- The egress stands in a 16 um box by its east pins (`rst_n` to `call_valid`
+  -51.4 ps placed in run base_1ghz, +25.9 ps in run place_margin).
+- Placement repairs setup with a 20 ps margin, which placed the loop at +26.9
+  ps and the P3 and partial-sum groups at +18.9 and +19.3 ps with 2.8% SLVT.
+- The loop skew budgets are fixed at 30 ps at SS and 28.9 ps at FF, and the
+  scan ports keep 222.2 ps in `func`.
+
+| Run | Stage | Setup WNS at SS | Loop | SLVT |
+|---|---|---|---|---|
+| recovery_1000 (release 1.2 at 1,000 ps) | final | -89.2 ps | -57.6 ps | 0.9% |
+| base_1ghz | tree | -113.5 ps | +4.4 ps | 3.2% |
+| place_margin | global route | -42.6 ps | +14.2 ps | 4.0% |
+| gates_1ghz | tree | -0.2 ps | +5.1 ps | 3.9% |
+| gates_1ghz | global route | +10.0 ps (the stage's own estimate -6.1 ps) | +15.0 ps | 4.9% |
+
+Run gates_1ghz, with this commit's RTL and flow, met setup at global route
+by the stage report (+10.0 ps at SS, no overflow, loop skew 25.1 ps at SS and
+17.6 ps at FF) and went on into detailed routing. Open for this grade:
+
+- The worst path at global route runs from the egress room through the
+  traceback's admission into the ingress at the west edge (+10.0 ps in run
+  gates_1ghz, -42.6 ps in run place_margin). Repair buffers the record
+  register's load enable as a chain of a dozen buffers (295 ps in run
+  place_margin). Gain buffering at placement made setup worse (run
+  gain_buffer).
+- No clean `make signoff` of the grade has passed yet, so the sign-off
+  verdict, the hand-off views at 1,000 ps, the power at 1 GHz, the 900 MHz
+  figures of the same layout (`signoff run signoff/basecaller.toml --only
+  timing -D period_ps=1111 --out ...` and `make power POWER_PERIOD_NS=1.111`)
+  and the release runs are still to come.
 
 ## Release 1.2
 
@@ -258,23 +319,27 @@ and bench), and the integration notes for placing the block at the chip top.
 
 ## Open items
 
-Open items of the sign-off stand in `signoff/pending`, which is empty. Every
-target above is met. The weaknesses that are known stand in the record of run
-recovery, section Not done and weak points. In short:
+Main's `signoff/pending` holds the setup miss of the 1 GHz grade at SS, with
+the best figure of its trials (section 1 GHz grade). Release 1.2 at 8ba13a1
+has an empty pending list, and every target of the table above is met there.
+The weaknesses that are known stand in the record of run recovery, section
+Not done and weak points, and in `runs/grade_1ghz.rst`. In short:
 
 - The power saving of release 1.2 is small (0.049 mW at TT), because the
   removed hold buffers toggled little. The largest inserted group, the slew,
   capacitance and fanout repair of placement (4,122 buffers, 1,010 um2, 5.6
-  mW at TT), is untouched.
-- The thinnest hold margin is a scan hop at FF, +9.7 ps, which the ECO
-  repairs to its class margin of 9 ps. The thinnest port margin is the hold
-  of `scan_in` at FF, +13.6 ps.
+  mW at TT), is untouched. At 1,000 ps the same repair builds chains of a
+  dozen buffers on the record register's load enable, which sit on the
+  grade's worst paths.
+- The thinnest hold margin of release 1.2 is a scan hop at FF, +9.7 ps, which
+  the ECO repairs to its class margin of 9 ps. The thinnest port margin is
+  the hold of `scan_in` at FF, +13.6 ps.
 - The Liberty views take the block's clock tree into every arc, so the top
   must set the block cell's derate to 1.0, and the three SPEF views are one
   nominal extraction.
 - The shift views and their check time `scan_en` free, because with
   `scan_en` held at 1 OpenSTA passes no clock edge through the clock gates.
   Sign-off times shift with `scan_en` at 1.
-- With the clock at the middle of the north edge, the tree stage leaves the
-  `a_pulse` broadcast failing and the global-route stage mends it, so a
-  change upstream of the tree may need new repair.
+- `make lint` stops on three Verilator warnings (`scan_in` unused at the
+  top, the padding bits of the metric store's write word, and the low bits
+  of the compare's low-byte difference).
