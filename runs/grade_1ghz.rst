@@ -7,6 +7,14 @@ work tree named in its row. The stage reports are ``build/flow/reports``
 (``place_func.rpt``, ``cts_func.rpt``, ``grt_func.rpt``), read with the
 sign-off SDC in ``func`` at SS, and hold at FF. Slacks are in ps.
 
+The locked bench's workload run gave 0.8716 new pulses per cycle on the RTL
+of every trial, 224 new pulses in 257 cycles, one lost cycle a well switch
+(``tb/run.sh`` and the function sign-off's bench). One RTL experiment ran
+the bench alone: an admission that left the egress room out of the room for
+calls, to take the egress off the admission path, lost 24 cycles over 16
+well switches in a full-load window (0.8699), which the bench fails, and was
+dropped.
+
 recovery_1000
 -------------
 
