@@ -12,6 +12,7 @@
     "rtl/bc_min_search.sv",
     "rtl/bc_acs_strobe_copy.sv",
     "rtl/bc_search_start_copy.sv",
+    "rtl/bc_record_enable.sv",
     "rtl/bc_ingress.sv",
     "rtl/bc_p3_write_copy.sv",
     "rtl/bc_config.sv",

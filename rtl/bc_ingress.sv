@@ -197,15 +197,33 @@ module bc_ingress (
     end
   end
 
-  always_ff @(posedge data_clk) begin
-    if (record_load && (skid_valid || accept)) begin
-      record <= skid_valid ? skid_record : rec_data;
-    end
-  end
+  // Load the record and skid registers in four slices, each enabled by its own
+  // copy of the load decode in a module of its own. From one decode, repair
+  // buffered the enable of all 128 flops as a chain of a dozen buffers, 295 ps
+  // on the path from the admission at 1000 ps (run place_margin).
+  for (genvar slice = 0; slice < 4; slice++) begin : g_record_slice
+    logic record_enable;
+    logic skid_enable;
 
-  always_ff @(posedge data_clk) begin
-    if (!record_load && accept) begin
-      skid_record <= rec_data;
+    bc_record_enable u_enable (
+      .record_valid  (record_valid),
+      .take          (take),
+      .skid_valid    (skid_valid),
+      .accept        (accept),
+      .record_enable (record_enable),
+      .skid_enable   (skid_enable)
+    );
+
+    always_ff @(posedge data_clk) begin
+      if (record_enable) begin
+        record[16*slice +: 16] <= skid_valid ? skid_record[16*slice +: 16] : rec_data[16*slice +: 16];
+      end
+    end
+
+    always_ff @(posedge data_clk) begin
+      if (skid_enable) begin
+        skid_record[16*slice +: 16] <= rec_data[16*slice +: 16];
+      end
     end
   end
 
