@@ -285,3 +285,32 @@ global route. It went on into detailed routing, as ``make signoff`` does, and
 was stopped there after 16 minutes in favour of gates_1ghz, which carries the
 fix of its worst path. It gave no sign-off verdict.
 
+record_slices
+-------------
+
+Commit 94efe89: the record and skid registers of the ingress load in four
+slices of 16 bits, each enabled by its own copy of the load decode, so that
+no single net enables 128 flops. In run gates_1ghz's placement that enable
+was buffered as a chain of a dozen buffers (``load_slew218`` to
+``load_slew230`` on the path from ``rec_valid``). In this run no chain of
+slew buffers is left on the record paths, and the worst input path is
+``call_ready`` to ``u_egress/call_data[9]`` (+21.5 ps) through three
+buffers of its select.
+
+=============================== ============ ============
+Group at SS, placement          gates_1ghz   record_slices
+=============================== ============ ============
+worst path                      +4.3         +7.1
+ACS loop                        +21.5        +24.1
+partial sum to candidate        +19.2        +15.5
+P3 penalty to candidate         +18.0        +10.5
+to SRAMs                        +41.5        +33.8
+from inputs                     +20.3        +21.5
+to outputs                      +36.7        +27.9
+SLVT share                      3.8%         3.8%
+=============================== ============ ============
+
+The P3 group lost 7.5 ps although the slices do not touch it, since the
+whole placement changes with the netlist. The tree stage and global route
+of this run were still running when this record was written.
+

@@ -117,10 +117,12 @@ by the stage report (+10.0 ps at SS, no overflow, loop skew 25.1 ps at SS and
 
 - The worst path at global route runs from the egress room through the
   traceback's admission into the ingress at the west edge (+10.0 ps in run
-  gates_1ghz, -42.6 ps in run place_margin). Repair buffers the record
-  register's load enable as a chain of a dozen buffers (295 ps in run
+  gates_1ghz, -42.6 ps in run place_margin), where repair had buffered the
+  record register's load enable as a chain of a dozen buffers (295 ps in run
   place_margin). Gain buffering at placement made setup worse (run
-  gain_buffer).
+  gain_buffer). The record register now loads in four slices with an enable
+  each, which removed the chain at placement (run record_slices, +7.1 ps);
+  its tree stage and global route are still to be seen.
 - No clean `make signoff` of the grade has passed yet, so the sign-off
   verdict, the hand-off views at 1,000 ps, the power at 1 GHz, the 900 MHz
   figures of the same layout (`signoff run signoff/basecaller.toml --only
