@@ -100,6 +100,10 @@ changes are on main, each with the path that called for it (runs in
   -51.4 ps placed in run base_1ghz, +25.9 ps in run place_margin).
 - Placement repairs setup with a 20 ps margin, which placed the loop at +26.9
   ps and the P3 and partial-sum groups at +18.9 and +19.3 ps with 2.8% SLVT.
+- The record and skid registers of the ingress load in four slices, each
+  with its own enable, where one enable for 128 flops was buffered as a chain
+  of a dozen buffers (295 ps on the worst global-route path of run
+  place_margin).
 - The loop skew budgets are fixed at 30 ps at SS and 28.9 ps at FF, and the
   scan ports keep 222.2 ps in `func`.
 
@@ -111,9 +115,10 @@ changes are on main, each with the path that called for it (runs in
 | gates_1ghz | tree | -0.2 ps | +5.1 ps | 3.9% |
 | gates_1ghz | global route | +10.0 ps (the stage's own estimate -6.1 ps) | +15.0 ps | 4.9% |
 
-Run gates_1ghz, with this commit's RTL and flow, met setup at global route
-by the stage report (+10.0 ps at SS, no overflow, loop skew 25.1 ps at SS and
-17.6 ps at FF) and went on into detailed routing. Open for this grade:
+Run gates_1ghz (commit 65f4b18) met setup at global route by the stage
+report (+10.0 ps at SS, no overflow, loop skew 25.1 ps at SS and 17.6 ps at
+FF) and went on into detailed routing. The record slices came after it. Open
+for this grade:
 
 - The worst path at global route runs from the egress room through the
   traceback's admission into the ingress at the west edge (+10.0 ps in run
