@@ -43,7 +43,7 @@ recovery_1000       2026-12-26 8ba13a1 final     -89.2  -56,514 +9.7     0      
 base_1ghz           2026-12-26 34fee84 clock     -113.5 -834.7  +10.1                   14,680
 place_copies        2026-12-26 0677b24 placement -12.4  -19.5   -11.1
 place_margin        2026-12-27 0677b24 global    -42.6  -483.5  +10.3    0
-gates_1ghz          2026-12-27 65f4b18 global    +10.0  0.0     +9.8     0              14,808
+gates_1ghz          2026-12-27 65f4b18 ECO       +0.6   0.0     +12.1             0
 gain_buffer         2026-12-27 65f4b18 placement -46.8
 first_1ghz          2026-12-27 0677b24 global    -52.9  -1,521  +10.5    0
 record_slices       2026-12-27 94efe89 placement +7.1   0.0     -11.2

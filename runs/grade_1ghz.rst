@@ -257,8 +257,29 @@ loop skew SS / FF               25.1 / 17.6
 
 The worst path still runs from ``u_egress/skid_valid`` through the admission
 into the ingress, now to a color-history register, with +10.0 ps. The stage
-has 125,054 cells and 14,808 um2 of standard cells. Its detailed route and
-ECO started from this database.
+has 125,054 cells and 14,808 um2 of standard cells.
+
+The detailed route of gates_1ghz ended with no violation (18,422 after the
+first iteration, 1,855 after the second, against 17,007 and 1,605 in run
+recovery) and 646,936 um of wire (641,169 um in run recovery), in 71 minutes.
+The ECO then timed the extracted routed database and repaired it:
+
+::
+
+  route_detail: 0 violations left
+  eco: routed ss setup WNS -12.8 TNS -227.3, hold WNS 1.6 TNS 0.0 ps
+  eco: routed ff setup WNS 98.2 TNS 0.0, hold WNS -4.8 TNS -4.8 ps
+  [INFO RSZ-0094] Found 29 endpoints with setup violations.
+      final |  0 |  3 |  0 |  1 |  0 | +0.0% |  0.578 |  0.0 |  0.0 |  0 | u_ingress/saved_one_back_color\[44\]\[1\]$_DFFE_PP_/D
+  [INFO RSZ-0046] Found 10 endpoints with hold violations.
+  [INFO RSZ-0032] Inserted 11 hold buffers.
+
+Before its repair, 29 endpoints missed by at most 12.8 ps at SS, the worst
+into a P3 bank register, and 10 missed hold at FF by at most 4.8 ps. The
+repair left setup at +0.6 ps at SS, on a color-history register of the
+ingress, with three cells swapped to SLVT and one cloned, and hold met with
+11 buffers. The detailed route of the ECO's touched nets was still running
+at the stop, so the run has no final database, stage report or sign-off.
 
 gain_buffer
 -----------

@@ -114,11 +114,14 @@ changes are on main, each with the path that called for it (runs in
 | place_margin | global route | -42.6 ps | +14.2 ps | 4.0% |
 | gates_1ghz | tree | -0.2 ps | +5.1 ps | 3.9% |
 | gates_1ghz | global route | +10.0 ps (the stage's own estimate -6.1 ps) | +15.0 ps | 4.9% |
+| gates_1ghz | ECO repair on the extracted routed database | -12.8 ps before, +0.6 ps after | | |
 
 Run gates_1ghz (commit 65f4b18) met setup at global route by the stage
 report (+10.0 ps at SS, no overflow, loop skew 25.1 ps at SS and 17.6 ps at
-FF) and went on into detailed routing. The record slices came after it. Open
-for this grade:
+FF), routed with no violation, and its ECO repaired the extracted routed
+database from -12.8 ps (29 endpoints) to +0.6 ps at SS, with hold met at FF.
+The ECO's route of the touched nets, the final database and sign-off did not
+finish in that run. The record slices came after it. Open for this grade:
 
 - The worst path at global route runs from the egress room through the
   traceback's admission into the ingress at the west edge (+10.0 ps in run
