@@ -46,7 +46,7 @@ place_margin        2026-12-27 0677b24 global    -42.6  -483.5  +10.3    0
 gates_1ghz          2026-12-27 65f4b18 ECO       +0.6   0.0     +12.1             0
 gain_buffer         2026-12-27 65f4b18 placement -46.8
 first_1ghz          2026-12-27 0677b24 global    -52.9  -1,521  +10.5    0
-record_slices       2026-12-27 94efe89 placement +7.1   0.0     -11.2
+record_slices       2026-12-27 94efe89 global    -2.4   -17.7   +10.2    0
 =================== ========== ======= ========= ====== ======= ======== ======== ===== =========
 
 The records are ``place_trial.rst`` for the placement runs,

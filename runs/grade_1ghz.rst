@@ -332,6 +332,19 @@ SLVT share                      3.8%         3.8%
 =============================== ============ ============
 
 The P3 group lost 7.5 ps although the slices do not touch it, since the
-whole placement changes with the netlist. The tree stage and global route
-of this run were still running when this record was written.
+whole placement changes with the netlist.
+
+At the tree stage the run had -3.1 ps at SS (TNS -8.9 ps), the loop -2.3 ps
+and loop skew 24.6 ps, against -0.2 ps in gates_1ghz. Global route, with no
+overflow, came closer than in gates_1ghz by the stage's own estimate:
+
+::
+
+  cts func ss: setup WNS -3.1 ps, TNS -8.9 ps, hold WNS 22.5 ps, TNS 0.0 ps
+  route_global: routed ss setup WNS -94.2 TNS -35624.7, hold WNS 24.8 TNS 0.0 ps
+  route_global: func ss setup WNS -2.4 TNS -17.7, hold WNS 20.3 TNS 0.0 ps
+  route_global: ready for detailed route, func SS setup WNS -2.4 ps
+
+gates_1ghz had -6.1 ps (TNS -37.4 ps) on the same estimate. The stage report
+of this run and its detailed route were not reached.
 

@@ -129,8 +129,9 @@ finish in that run. The record slices came after it. Open for this grade:
   record register's load enable as a chain of a dozen buffers (295 ps in run
   place_margin). Gain buffering at placement made setup worse (run
   gain_buffer). The record register now loads in four slices with an enable
-  each, which removed the chain at placement (run record_slices, +7.1 ps);
-  its tree stage and global route are still to be seen.
+  each, which removed the chain (run record_slices: +7.1 ps placed, -2.4 ps
+  at global route by the stage's own estimate against -6.1 ps in run
+  gates_1ghz); its detailed route has not run.
 - No clean `make signoff` of the grade has passed yet, so the sign-off
   verdict, the hand-off views at 1,000 ps, the power at 1 GHz, the 900 MHz
   figures of the same layout (`signoff run signoff/basecaller.toml --only
