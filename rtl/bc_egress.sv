@@ -24,6 +24,8 @@ module bc_egress (
   logic        second_pending;
   logic        in_ready;
   logic        send_first;
+  logic        response_due;
+  logic        call_sent;
   logic        send_second;
   logic        push;
   logic [31:0] push_word;
@@ -37,11 +39,15 @@ module bc_egress (
   logic [31:0] skid_if_stalled;
   logic [1:0]  free_slots;
 
-  // Send the second half of a response first, then calls, then a new response
+  // Send the second half of a response first. A new response goes when no call
+  // waits, or when a call has gone since the last response, so that calls and
+  // responses alternate while both wait and no response waits behind a steady
+  // call stream. New responses stay out while a bank turn counts on the room.
   assign in_ready = !skid_valid;
   assign send_second = in_ready && second_pending;
-  assign queue_taken = in_ready && !second_pending && queue_valid;
-  assign send_first = in_ready && !second_pending && !queue_valid && response_valid && !hold_responses;
+  assign response_due = response_valid && !hold_responses && (!queue_valid || call_sent);
+  assign send_first = in_ready && !second_pending && response_due;
+  assign queue_taken = in_ready && !second_pending && queue_valid && !response_due;
   assign push = send_second || queue_taken || send_first;
   assign response_taken = send_second;
 
@@ -59,6 +65,14 @@ module bc_egress (
       second_pending <= 1'b0;
     end else if (send_first || send_second) begin
       second_pending <= send_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      call_sent <= 1'b0;
+    end else if (queue_taken || send_first) begin
+      call_sent <= queue_taken;
     end
   end
 
