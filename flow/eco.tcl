@@ -44,8 +44,9 @@ foreach inst [$block getInsts] {
 }
 
 # Repair slews and loads, setup, then hold on the extracted wires. Slews keep
-# 10 ps below the limit, because sign-off extracts afresh and read 12 pins at
-# FF up to 2.1 ps over the 320 ps that this session had met (run handoff). The
+# 10% below the limit, 32 ps under 320 ps, as the resizer scales each limit by
+# (1 - margin / 100). Sign-off extracts afresh, and it read 12 pins at FF up to
+# 2.1 ps over the 320 ps that this session had met (run handoff). The
 # hold margins are those of the plan's classes. Only the cells that change are
 # legalized, so that the routed ones stay put.
 global_route -start_incremental
