@@ -510,15 +510,16 @@ was shifted in, and one of odd length returns it inverted.
      - 1
      - Drives the SE pin of every flop and the test enable of every clock
        gate, so every region is clocked while the chains shift. The scan
-       ports and ``scan_en`` get 2,000 ps on each side.
+       ports get 2,000 ps on each side.
 
 In shift at SS, the sign-off of run recovery found +7,732 ps of setup
 slack from the scan inputs and +7,644 ps to the scan outputs, and its
-worst hold (+27.3 ps) lies between two flops of a chain. The
-``scan_en`` tree to every SE pin leaves +6,281.6 ps of setup at SS in shift
-(final stage report of the run). The constraints time ``scan_en`` only as a
-constant 0 in func and as a 10 ns input in shift, so change it only while the
-clock is stopped or runs at the shift period.
+worst hold (+27.3 ps) lies between two flops of a chain. Sign-off holds
+``scan_en`` constant in both modes, at 0 in func and at 1 in shift, and does
+not time it. The final stage report of the run frees it in shift on a budget
+of 2,000 ps, and there the ``scan_en`` tree to every SE pin leaves +6,281.6 ps
+of setup at SS. Change ``scan_en`` only while the clock is stopped or runs at
+the shift period.
 
 Views
 -----

@@ -159,7 +159,7 @@ Address        Name             Kind Contents
 0x232          ``err_unclosed`` RO   Bursts closed by a ``first``
 0x233          ``err_orphan``   RO   Pulses dropped with no open burst of their well
 0x234          ``err_type``     RO   Records of type 3
-0x235          ``err_address``  RO   Accesses to unlisted or read-only addresses
+0x235          ``err_address``  RO   Reads of unlisted addresses, and writes to unlisted or read-only addresses
 ============== ================ ==== ===================================================
 
 Each emission table word holds four 8-bit costs, one for each label ``L0``, in
@@ -175,6 +175,7 @@ control     31:2  0       Reserved, read as 0
 status      0     0       A burst is open
 status      13:8  0       Well slot of the open burst, 0 when none is open
 status      24:16 0       Pulses accepted so far in the open burst, 0 to 255
+status      other 0       Reserved, read as 0
 err_*       15:0  0       Count, held at 65,535. Bits 31:16 read as 0
 =========== ===== ======= ====================================================
 
@@ -263,9 +264,9 @@ no ``first``, open burst of its well      Steps the open burst at the next posit
 no ``first``, no open burst of its well   Dropped, counted in ``err_orphan``
 ========================================= ======================================
 
-A pulse of the open burst whose index field is not the previous pulse's index
-field plus one (modulo 2^16) counts ``err_gap``. It is decoded as usual, and its call
-carries the index of its position, not its own. A burst is closed by a pulse
+A pulse of the open burst whose index field is not the index field of the
+burst's previous pulse plus one (modulo 2^16) counts ``err_gap``. It is decoded
+as usual, and its call carries the index of its position, not its own. A burst is closed by a pulse
 with ``last``, or after its 256th pulse, which counts ``err_overrun`` when it
 has no ``last``. A pulse that follows a closed burst without ``first`` is an
 orphan.
@@ -309,8 +310,8 @@ pipeline stage, buffer and counter, closes any open burst without calls,
 drops the calls and responses not yet sent, removes every snapshot, and sets
 the registers to their reset values. It keeps the emission tables, except
 that a table write still inside the block when ``rst_n`` falls may be lost. A
-write is inside the block from its transfer until 8 cycles after every record
-accepted before it has left the record buffer.
+write is inside the block from its transfer until 8 cycles after the first
+later cycle in which ``rec_ready`` is high.
 
 After ``rst_n`` rises the block raises ``rec_ready`` within 4 cycles. A record
 offered in the first cycle after reset is accepted when ``rec_ready`` rises.
@@ -319,11 +320,12 @@ Throughput
 ----------
 
 The block takes one pulse a cycle within a burst. A well switch costs one
-cycle, or two where the last pulse before it carries ``overlap``. The first
-pulse of a burst also waits until the traceback of the burst two before it has
-nearly finished, because both use one survivor bank. Traceback reads one
-position a cycle, so this wait is zero behind a burst in between that is as
-long as the traced one, and grows where that burst is shorter or where
-``call_ready`` is low. With 256-pulse bursts that repeat 32 pulses,
+cycle, or two where the last pulse before it set its burst's overlap
+position. The first pulse of a burst also waits until the traceback of the
+burst two before it has nearly finished, because both use one survivor bank. Traceback reads one
+position a cycle, so this wait is zero behind a burst in between that is at
+least 6 pulses long and as long as the traced one. It grows where that burst
+is shorter or where ``call_ready`` is low, by an amount that this
+specification does not fix. With 256-pulse bursts that repeat 32 pulses,
 ``call_ready`` held high and records offered in every cycle, at least 0.85 new
 pulses are accepted per cycle.

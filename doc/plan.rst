@@ -307,8 +307,9 @@ allows 263 cycles a burst (224/263 = 0.852, while 224/264 = 0.848), which is 7
 stall cycles. The design spends these:
 
 - 1 cycle at each well switch, for the load, or 2 when the last pulse before
-  the switch carries ``overlap``
-- no cycle at the bank turn when burst ``k+1`` is as long as burst ``k``.
+  the switch set its burst's overlap position
+- no cycle at the bank turn when burst ``k+1`` is at least 6 pulses long and
+  as long as burst ``k``.
   Traceback ``k`` starts four cycles after the last step of burst ``k`` and
   reads address 0 one cycle before the first write of burst ``k+2``.
 

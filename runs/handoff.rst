@@ -107,9 +107,9 @@ Detailed route took 44 minutes and left no marker, with 640,377 um of wire::
 
 The ECO read the routed database's SPEF without any STA-1652 message, found
 setup met and hold at +1.5 ps at FF, and with the slew margin of d19f2ec
-inserted 5 buffers on the 4 nets with a slew over 310 ps and 19 hold
-buffers. It routed the 47 touched nets again in 30 minutes without a
-marker::
+inserted 5 buffers on the 4 nets with a slew over 288 ps, 10% under the
+limit, and 19 hold buffers. It routed the 47 touched nets again in 30 minutes
+without a marker::
 
     eco: routed ss setup WNS 14.5 TNS 0.0, hold WNS 2.8 TNS 0.0 ps
     eco: routed ff setup WNS 134.2 TNS 0.0, hold WNS 1.5 TNS 0.0 ps
@@ -165,7 +165,7 @@ The worst of them read 303.4 ps at TT, and no pin passed 306 ps at SS. The ECO's
 ``repair_design`` had met the 320 ps limit on its own extraction of the
 routed database, while sign-off extracts afresh, so a few pins a few ps under
 the limit in the flow end up just over it in sign-off. Run closure had no pin
-within that distance. The ECO now repairs slews to 10 ps under the limit
+within that distance. The ECO now repairs slews to 10% (32 ps) under the limit
 (commit d19f2ec). Everything else of that first sign-off passed, and its
 views check (61 passed, 0 failed), power reports and own checks (7 passed)
 also passed on that database.

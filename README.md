@@ -215,7 +215,7 @@ abutting each:
 - The clock_skew check bounds the loop skew at FF by the loop's shortest
   path's hold (46.3 ps) instead of by setup (480.2 ps, a bound that could not
   fail).
-- The ECO repairs slews to 10 ps under the limit, because sign-off, which
+- The ECO repairs slews to 10% (32 ps) under the limit, because sign-off, which
   extracts afresh, found 12 pins 2.1 ps over it at FF where the ECO's own
   extraction had met it.
 
