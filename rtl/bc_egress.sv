@@ -24,8 +24,9 @@ module bc_egress (
   logic        second_pending;
   logic        in_ready;
   logic        send_first;
+  logic        waiting;
   logic        response_due;
-  logic        call_sent;
+  logic        reserved;
   logic        send_second;
   logic        push;
   logic [31:0] push_word;
@@ -39,14 +40,15 @@ module bc_egress (
   logic [31:0] skid_if_stalled;
   logic [1:0]  free_slots;
 
-  // Send the second half of a response first. A new response goes when no call
-  // waits, or when a call has gone since the last response, so that calls and
-  // responses alternate while both wait and no response waits behind a steady
-  // call stream. New responses stay out while a bank turn counts on the room.
+  // Send the second half of a response first. A waiting response goes when no
+  // call waits, or else after one call. A response that waits outside a hold
+  // reserves its two slots, which the room then leaves out, so it may go while
+  // a bank turn counts on the room and never waits for more than one hold.
   assign in_ready = !skid_valid;
   assign send_second = in_ready && second_pending;
-  assign response_due = response_valid && !hold_responses && (!queue_valid || call_sent);
-  assign send_first = in_ready && !second_pending && response_due;
+  assign waiting = response_valid && !second_pending;
+  assign response_due = waiting && (reserved || (!hold_responses && !queue_valid));
+  assign send_first = in_ready && response_due;
   assign queue_taken = in_ready && !second_pending && queue_valid && !response_due;
   assign push = send_second || queue_taken || send_first;
   assign response_taken = send_second;
@@ -70,9 +72,11 @@ module bc_egress (
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
-      call_sent <= 1'b0;
-    end else if (queue_taken || send_first) begin
-      call_sent <= queue_taken;
+      reserved <= 1'b0;
+    end else if (send_first) begin
+      reserved <= 1'b0;
+    end else if (waiting && !hold_responses) begin
+      reserved <= 1'b1;
     end
   end
 
@@ -116,7 +120,7 @@ module bc_egress (
 
   // Tell traceback how many call words fit without a transfer
   assign free_slots = 2'(!valid_q) + 2'(!skid_valid);
-  assign room = !second_pending ? free_slots : ((free_slots == 2'd0) ? 2'd0 : free_slots - 2'd1);
+  assign room = reserved ? 2'd0 : (!second_pending ? free_slots : ((free_slots == 2'd0) ? 2'd0 : free_slots - 2'd1));
 
   // Keep the gate open while a word waits, since call_ready must not reach it
   assign clock_enable = push | valid_q | skid_valid;
