@@ -353,9 +353,22 @@ a free entry, and a read thus never waits inside the pipeline. A read without
 a credit holds the stream at D until egress takes the second word of an
 earlier response. Because slots keep their order, responses leave in the
 stream order of the reads. Egress sends the second word of a response first,
-then calls, then the first word of a new response, so the two words of a
-response are always back to back. The address map and the reset value of each
-register are given in the interface specification, section Address map.
+so the two words of a response are always back to back. A waiting response
+goes when no call waits, or else after one call. New responses are held while
+a bank turn counts on the egress room, that is while the traceback reads its
+last six positions. A response that waits in a cycle without that hold
+reserves its two slots: the room then leaves them out, so no bank turn counts
+on them, and the response goes at the next free slot, hold or not. A hold
+passes at most 12 calls (6 queued and 6 read) and lasts at most 8 cycles with
+``call_ready`` high, and each hold is followed by at least one cycle without
+it, since a traceback starts at the earliest one cycle after the previous one
+finishes. A response at the head of the queue therefore goes after at most
+13 calls, and with ``call_ready`` high within 9 cycles. With the 2 words that
+the egress may hold and the 4 cycles from decode to the head of the queue,
+this gives the bounds in the interface specification, section Ordering:
+19 + 15n words, and 14 + 11n cycles, where an earlier response adds its wait
+and its two words. The address map and the reset value of each register are
+given in the interface specification, section Address map.
 
 Clocks, reset and scan
 ----------------------

@@ -9,32 +9,49 @@ mkdir -p "$build"
 passed=0
 failed=0
 
-# Build and run once for each accepted metric width
-for width in 12 11; do
-  echo "smoke: building with METRIC_WIDTH=$width"
-  sources=(rtl/*.sv tb/models/*.sv tb/models/icg_cell.v tests/smoke/smoke_tb.sv)
+# Build one bench for one metric width and run it
+run_bench() {
+  local top=$1 prefix=$2 width=$3 summary=$4 shown=$5
+  local name=${top%_tb}
+  local log="$build/${prefix}run$width.log"
+
+  echo "$name: building with METRIC_WIDTH=$width"
+  local sources=(rtl/*.sv tb/models/*.sv tb/models/icg_cell.v "tests/smoke/$top.sv")
   if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 \
-      --top-module smoke_tb -GMETRIC_WIDTH=$width -Mdir "$build/obj$width" \
-      "${sources[@]}" > "$build/build$width.log" 2>&1; then
-    tail -n 20 "$build/build$width.log"
-    echo "smoke: build failed with METRIC_WIDTH=$width"
+      --top-module "$top" -GMETRIC_WIDTH=$width -Mdir "$build/${prefix}obj$width" \
+      "${sources[@]}" > "$build/${prefix}build$width.log" 2>&1; then
+    tail -n 20 "$build/${prefix}build$width.log"
+    echo "$name: build failed with METRIC_WIDTH=$width"
     failed=$((failed + 1))
-    continue
+    return
   fi
 
-  echo "smoke: running with METRIC_WIDTH=$width"
-  timeout 300 "$build/obj$width/Vsmoke_tb" > "$build/run$width.log" 2>&1
-  status=$?
-  grep '^smoke: \(at most\|burst\)' "$build/run$width.log" | head -n 8
-  grep -E '^(PASS|FAIL) ' "$build/run$width.log" | sed "s/\$/ (width $width)/"
-  run_passed=$(grep -c '^PASS ' "$build/run$width.log")
-  run_failed=$(grep -c '^FAIL ' "$build/run$width.log")
+  echo "$name: running with METRIC_WIDTH=$width"
+  local start=$SECONDS
+  timeout 300 "$build/${prefix}obj$width/V$top" > "$log" 2>&1
+  local status=$?
+  grep "^$name: \($summary\)" "$log" | head -n "$shown"
+  grep -E '^(PASS|FAIL) ' "$log" | sed "s/\$/ (width $width)/"
+  local run_passed run_failed
+  run_passed=$(grep -c '^PASS ' "$log")
+  run_failed=$(grep -c '^FAIL ' "$log")
   if [ "$status" -ne 0 ] || [ "$((run_passed + run_failed))" -eq 0 ]; then
-    echo "smoke: run with METRIC_WIDTH=$width ended with status $status"
+    echo "$name: run with METRIC_WIDTH=$width ended with status $status"
     run_failed=$((run_failed + 1))
   fi
+  echo "$name: run with METRIC_WIDTH=$width took $((SECONDS - start)) s"
   passed=$((passed + run_passed))
   failed=$((failed + run_failed))
+}
+
+# Run the smoke bench for each accepted metric width
+for width in 12 11; do
+  run_bench smoke_tb "" "$width" 'at most\|burst' 8
+done
+
+# Time the responses behind a stream of calls
+for width in 12 11; do
+  run_bench response_wait_tb response_ "$width" '.* worst\|.* still waits\|.* read [0-9]* (' 60
 done
 
 echo "$passed passed, $failed failed"
