@@ -320,6 +320,12 @@ Some behavior is covered by the model tests only, or not at all.
   is decided by the testbench and not by these files.
 - Scan shift and the 4-state check after reset are run by their own scripts
   and are not part of these cases.
+- The wait of a response behind calls is not judged here, because the
+  testbench counts every call as progress. The response-wait bench
+  (``tests/smoke/response_wait_tb.sv``, run by ``make smoke`` and by ``make
+  check``) checks it against the bounds of the interface specification,
+  section Ordering, on long and short bursts at full, alternate and random
+  ``call_ready``.
 - The penalties case forces a bit in the penalty value that every state
   reads. A bit stuck in the use of one state only (one branch metric sum or
   one add-compare-select unit) is outside the generator's fault set, and the

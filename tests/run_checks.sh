@@ -39,6 +39,7 @@ step "pin plan equals its generator" bash -c \
   "python3 flow/pin_plan.py --out build/check/pins.csv && diff flow/pins.csv build/check/pins.csv"
 step "cases equal their generator" make --no-print-directory cases-check
 step "function sign-off" verdict build/check/function.log make --no-print-directory signoff-ci
+step "smoke benches" make --no-print-directory smoke
 step "flow through placement" flow/ci_place.sh
 step "early sign-off of the placed database" verdict build/check/early.log \
   signoff run signoff/basecaller.toml --early build/flow/4_1_global.odb -j 8

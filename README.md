@@ -284,7 +284,8 @@ The test command, which CI runs, is
 
 It runs the reference model's tests, regenerates the bench cases and the pin
 plan and compares them with the committed ones, runs `signoff` on the design, bench, coverage
-and mutants, runs the flow through global placement with its own checks, runs
+and mutants, runs the control smoke bench and the response-wait bench at both
+metric widths, runs the flow through global placement with its own checks, runs
 `signoff --early` on the placed database, and tests the floorplan check on bad
 inputs. It ends in a line `N passed, N failed`.
 
@@ -294,6 +295,7 @@ Other targets:
 |---|---|
 | `make bench` | All bench runs on the RTL with the project's Verilator runner |
 | `make unit` | Unit benches of the datapath modules |
+| `make smoke` | Top-level smoke benches at both metric widths: control, throughput and reset, and the wait of responses behind calls against the bound of the interface specification, section Ordering |
 | `make place` | Synthesis, floorplan, power grid, scan and placement with repair |
 | `make cts`, `make route-global`, `make route` | Clock tree, global and detailed routing |
 | `make eco` | Timing ECO on the routed database: extraction, repair of slews, setup and hold, and a route of the touched nets |
