@@ -24,7 +24,7 @@
     "rtl/basecaller.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0}],
+  "clocks": [{"port": "clk_core", "period_ns": 1.111, "target_ns": 1.111}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {
     "top": "basecaller_tb",

@@ -11,10 +11,11 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from checklib import ROOT, Tally, guarded, openroad_command, relative, run, tail
 
 CORNERS = ["SS", "FF"]
-PERIOD_PS = 1000.0
-# ACS subtree skew budget by corner, fixed for 1000 ps before the first trial.
-# SS leaves the loop's logic target of 877.3 ps, FF keeps 15 ps of hold on the
-# shortest loop path with SLVT on it (plan, section 1 GHz grade).
+PERIOD_PS = 1111.0
+# ACS subtree skew budget by corner, those of the 1 GHz layout, which are
+# tighter than the 900 MHz grade needs. SS leaves the loop's logic target of
+# 877.3 ps at 1000 ps, FF keeps 15 ps of hold on the shortest loop path with
+# SLVT on it (plan, section 1 GHz grade).
 LOOP_SKEW_PS = {"SS": 30.0, "FF": 28.9}
 PORT_SHARE = 0.05
 PORT_LEAST_PS = 30.0

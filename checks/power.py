@@ -17,7 +17,7 @@ from checklib import ROOT, THREADS, Tally, guarded, openroad_command, relative, 
 from gatesim import cell_models, digest, verilate, write_netlist
 import vcd_window
 
-PERIOD_NS = 1.0
+PERIOD_NS = 1.111
 SCOPE = "idle_power_tb/bench/dut"
 WINDOWS = ["load", "idle"]
 CORNERS = ["TT", "SS"]

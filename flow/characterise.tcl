@@ -2,7 +2,7 @@
 
 # The caller has read the corner's Liberty, the database and the corner's
 # SPEF, and sets corner, mode and view_dir.
-set period [dict get {func 1000 shift 10000} $mode]
+set period [dict get {func 1111 shift 10000} $mode]
 set clock_name clk_core
 set liberty_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 

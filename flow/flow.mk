@@ -182,7 +182,7 @@ flow-stage-report:
 VIEWS_SOURCE = $(FLOW_BUILD)
 VIEWS_BUILD = $(FLOW_BUILD)
 VIEWS_DIR = $(VIEWS_BUILD)/views
-VIEWS_ENV = VIEW_SOURCE=$(VIEWS_SOURCE) VIEW_DIR=$(VIEWS_DIR)
+VIEWS_ENV = VIEW_SOURCE=$(VIEWS_SOURCE) VIEW_DIR=$(VIEWS_DIR) CLOCK_PERIOD_PS=1111
 VIEWS_JOBS = 3
 VIEWS_SESSIONS = $(foreach corner,SS TT FF,liberty:shift:$(corner) liberty:func:$(corner)) \
   $(foreach mode,func shift,$(foreach corner,SS TT FF,sdc:$(mode):$(corner)))

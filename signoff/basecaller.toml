@@ -20,10 +20,10 @@ model = ["tb/models/fakeram7_64x256.sv"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
-# The 1 GHz grade's period in func. -D period_ps=1111 times the same layout at
-# the 900 MHz grade's period.
+# The 900 MHz grade's period in func. The flow lays the block out at 1,000 ps,
+# the SDC's own default, and -D period_ps=1000 times the layout at 1 GHz.
 [vars]
-period_ps = "1000"
+period_ps = "1111"
 
 [[mode]]
 name = "func"

@@ -59,7 +59,7 @@ for run in "${runs[@]}"; do
   echo "running $name"
   start=$(date +%s%N)
   read -r -a plusargs <<< "$run"
-  timeout 120 "$build/obj/Vbasecaller_tb" "${plusargs[@]}" +period_ns=1.0 > "$log" 2>&1
+  timeout 120 "$build/obj/Vbasecaller_tb" "${plusargs[@]}" +period_ns=1.111 > "$log" 2>&1
   status=$?
   milliseconds=$(( ($(date +%s%N) - start) / 1000000 ))
   seconds=$(printf '%d.%02d' $((milliseconds / 1000)) $((milliseconds % 1000 / 10)))
