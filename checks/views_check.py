@@ -788,7 +788,11 @@ def main():
             base = {"VIEWS_DIR": views, "VIEWS_STEP": "flat", "VIEWS_CORNER": corner, "VIEWS_MODE": mode}
             jobs.append((f"delivered_{mode}_{corner}", "openroad",
                          dict(base, VIEWS_SDC="delivered", VIEWS_REFERENCE=next(iter(references)))))
-            jobs.append((f"signoff_{mode}_{corner}", "openroad", dict(base, VIEWS_SDC="signoff")))
+            # Read the sign-off SDC at the specification's period, as sign-off
+            # sets it, since the SDC's own default is the flow's 1000 ps
+            period_ps = f"{1000.0 * clock_of(mode)['period_ns']:g}"
+            jobs.append((f"signoff_{mode}_{corner}", "openroad",
+                         dict(base, VIEWS_SDC="signoff", CLOCK_PERIOD_PS=period_ps)))
     flat = sessions(tally, work, jobs)
     for mode in MODES:
         for corner in timed:
