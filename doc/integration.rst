@@ -9,10 +9,11 @@ functional mode and 10 ns in scan shift, with the detector on the same clock,
 so records cross without a synchronizer. What the block does at its ports is
 given in the interface specification.
 
-These notes describe release 1.2, the 900 MHz grade. The 1 GHz grade, at
-1,000 ps in functional mode, is not signed off yet, and its figures will
-replace these at its release. Its ports, pins, outline and port budgets are
-those given here.
+These notes describe release 1.2, the 900 MHz grade. Main's signed-off
+database, that of run reserve, has the ports, pins, outline and port budgets
+given here, and its figures are in the README and in its run record. They
+will replace these at the next release. The 1 GHz grade, at 1,000 ps in
+functional mode, is not signed off.
 
 Every figure here comes from run recovery (commit 8ba13a1, release 1.2), one
 ``make signoff`` from a clean checkout with an empty build folder, from its

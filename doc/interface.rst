@@ -21,7 +21,7 @@ Every signal is synchronous to the rising edge of ``clk_core``.
 ============== ===== ===== ===== ==============================================
 Port           Dir   Width Edge  Description
 ============== ===== ===== ===== ==============================================
-``clk_core``   in    1     north Clock, 1,000 ps in mode ``func``, 10 ns in ``shift``
+``clk_core``   in    1     north Clock, 1,111 ps in mode ``func``, 10 ns in ``shift``
 ``rst_n``      in    1     east  Synchronous reset, active low
 ``rec_valid``  in    1     west  Record offered
 ``rec_ready``  out   1     west  Record accepted when high with ``rec_valid``

@@ -47,6 +47,8 @@ gates_1ghz          2026-12-27 65f4b18 ECO       +0.6   0.0     +12.1           
 gain_buffer         2026-12-27 65f4b18 placement -46.8
 first_1ghz          2026-12-27 0677b24 global    -52.9  -1,521  +10.5    0
 record_slices       2026-12-27 94efe89 global    -2.4   -17.7   +10.2    0
+reserve             2026-12-27 0d0929d final     +88.8  0.0     +9.1     0        0     14,477
+reserve_1000        2026-12-27 0d0929d final     -22.2  -262.4  +9.1     0        0     14,477
 =================== ========== ======= ========= ====== ======= ======== ======== ===== =========
 
 The records are ``place_trial.rst`` for the placement runs,
@@ -72,7 +74,10 @@ runs of the 1 GHz grade (``recovery_1000`` is run recovery's final database
 timed at 1,000 ps, ``base_1ghz`` ran 34fee84 with the constraints at 1,000
 ps, ``place_copies`` ran 0677b24 without the placement margin,
 ``gain_buffer`` ran 65f4b18 with gain buffering at placement, and
-``first_1ghz`` was a clean run of 0677b24 stopped in detailed routing), ``grt_layers.rst`` for the
+``first_1ghz`` was a clean run of 0677b24 stopped in detailed routing),
+``reserve.rst`` for the clean run of the egress mend, signed off at 1,111 ps
+with sign-off set there by 7d30863 (``reserve_1000`` is the same database
+timed at 1,000 ps), ``grt_layers.rst`` for the
 global route and ``route_first.rst`` for the detailed route and the final
 database, timed on its extracted SPEF. ``pdn_m8_m9.rst`` records the grid on
 M8 and M9, placed on the floorplan of ``place_select_w11`` with that run's

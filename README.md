@@ -9,82 +9,103 @@ last one overlapped, traces the survivors back from the best state, and sends
 one 32-bit call word for every pulse. Configuration records in the same stream
 write the emission tables and the penalty and control registers and are read
 back on the call stream. The block is flat on ASAP7 with seven SRAM macros.
-Main builds the 1 GHz grade (`clk_core`, 1,000 ps at SS 0.63 V 100 C).
-Release 1.2 is the 900 MHz grade (1,111 ps) and stays buildable from its
-commit.
+Main is signed off at the specification's clock, `clk_core` at 1,111 ps
+(900 MHz) at SS 0.63 V 100 C. Its flow lays the block out at 1,000 ps, the
+1 GHz grade, which is not closed yet (section 1 GHz grade).
 
-![Layout of run recovery: SRAM macros, unit regions and pins](runs/final.png)
+![Layout of run reserve: SRAM macros, unit regions and pins](runs/final.png)
 
-The 1 GHz grade is not signed off yet. Main's constraints time `func` at
-1,000 ps, and its RTL and flow carry the changes of the plan's section 1 GHz
-grade. Their trials and what is still open are in the section 1 GHz grade
-below and in `runs/grade_1ghz.rst`. No `make signoff` of main has reached a
-verdict at 1,000 ps yet. `signoff/pending` lists the setup miss that the
-trials show, and a whole run may show other misses.
+The signed-off database is that of run `reserve` (`runs/reserve.rst`). One
+`make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit 0d0929d with
+an empty build folder built it from synthesis to GDS in 205 minutes on 8
+threads. Its sign-off at 1,000 ps was stopped once the final stage report
+showed -22.2 ps. Commit 7d30863 set sign-off to 1,111 ps without changing an
+input of any flow stage, and `make signoff SIGNOFF_FLAGS=--record` of that
+commit, in a copy of the run's build folder, found every stage up to date and
+printed SIGNOFF PASS (28 checks passed, 6 not applicable) in both modes at SS,
+TT and FF. The seven own checks passed beside it, and the views check passed
+84 of 84 once commit 930ad98 had mended its reference SDC (it had failed 3
+items, see the record). Every figure in the table below comes from that
+database unless another run is named, and the picture above was drawn from
+it by `make picture`. No release has been cut from it: `--release` and a new
+user's try have not run.
 
-The last signed-off database is that of release 1.2, 900 MHz. Run `recovery`
-built it from a fresh clone of commit 8ba13a1 with an empty build folder by
-one `make signoff SIGNOFF_FLAGS=--record` (208 minutes on 8 threads), from
-synthesis to GDS, and judged it with the `signoff` command in both modes at
-SS, TT and FF, with the hand-off views, the power reports and the own checks
-beside it. Nothing was rerun. The command printed SIGNOFF PASS (28 checks
-passed, 6 not applicable), and the seven own checks and the views check
-passed. Every figure in the table below comes from that final database unless
-another run is named, and the picture above was drawn from it by `make
-picture`. To build release 1.2, check out 8ba13a1 and run `make signoff`
-there.
+Since release 1.2 (commit 8ba13a1, run recovery, the last release) the RTL
+has changed where path reports at 1,000 ps called for it (section 1 GHz
+grade), and the egress sends a waiting read response after at most one call
+(section Egress). The function is held to the same locked bench, and the
+outline and every pin stand as in the integration notes, section Outline and
+ports.
 
-The RTL was frozen for releases 1.0 to 1.2 (the plan, section RTL freeze).
-The 1 GHz grade changes it where a path report calls for it, with the function
-held to the same locked bench. The outline is fixed at 270.648 x 170.100 um,
-and every pin stands at a fixed place of the pin plan (the integration notes,
-section Outline and ports).
+## Targets and results
 
-## Targets and results of release 1.2
-
-These are the targets at 900 MHz and the figures of release 1.2. Each figure names the run that gave it. The run table and the records of the runs are under `runs/`; `runs/signoff.csv` holds the main figures of run recovery.
+These are the targets at 900 MHz and the figures of run reserve. Each figure names the run that gave it. The run table and the records of the runs are under `runs/`; `runs/signoff.csv` holds the main figures of run reserve.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Clock, func mode | 1,111 ps at SS with OCV | setup WNS +21.8 ps at SS, +128.2 ps at TT, +156.5 ps at FF, no endpoint missing, on extracted parasitics | recovery, `signoff` slack |
-| Hold, every corner and mode | no violation, with at least 5 ps kept for flat timing at the top | +27.3 ps at SS, +16.7 ps at TT, +9.7 ps at FF (func and shift), the worst on a scan hop | recovery, `signoff` slack |
-| Shift mode, 100 MHz | met | setup +7.644 ns at SS; hold as func | recovery, `signoff` slack |
-| ACS loop | single cycle, no exception | single cycle, +53.4 ps at SS | recovery, final stage report |
-| ACS loop skew | within the budgets derived in the plan: 38.5 ps at SS (setup), 46.3 ps at FF (hold) | 23.2 ps at SS, 16.0 ps at FF | recovery, own check clock_skew |
-| Port registers | within 5% of the period of the mean | worst 39.7 ps from the mean | recovery, `signoff` clocks |
-| Clock-pin slew | 60 ps at TT | 30.4 ps, on 5,209 register clock pins | recovery, `signoff` clocks |
-| Pin plan | fixed edge, layer and position for every signal pin, buses in index order, records alone on the abutted west edge | 119 of 119 pins on the plan in the placed and final layout and in the LEF | recovery, own checks check_floorplan and views_check |
-| Pulse records in | input 445 ps, ready out 500 ps | in the SDC; worst `rec_valid`, `rec_data` path +147.7 ps and worst `rec_ready` path +158.7 ps at SS | recovery, integration notes (Timing at the boundary) |
-| Base calls out | output 610 ps, ready in 555 ps | in the SDC; worst `call_ready` path +45.1 ps and worst `call_valid`, `call_data` path +79.1 ps (`rst_n` to `call_valid`) at SS | recovery, integration notes (Timing at the boundary) |
-| Timing views | never more optimistic than flat timing beyond a stated tolerance (2 ps), func and shift | setup and hold of every timed port within -0.29 to +0.59 ps of flat at SS, TT and FF, in func (117 ports) and in shift (118 ports) | recovery, views check |
-| Delivered SDC | port slacks of the sign-off SDC within 1 ps, every corner and mode | within 0.01 ps, same reference register as sign-off | recovery, views check |
-| Hold buffers on scan hops | fewer than 10% of run handoff's 1,764 | 49 (2.8%) | recovery, `checks/cell_purpose.py` |
-| Standard-cell area and power | lower than run handoff's (14,762 um2, 40.215 mW at full load and TT) | 14,642 um2, 40.166 mW | recovery, `signoff` size, `make power` |
-| Throughput | at least 0.85 new pulses per cycle | 0.8716, on the RTL and on the final netlist | recovery, `signoff` bench; `make power` |
-| Outline | 270.648 x 170.100 um (46,030 to 46,045 um2), 48% starting utilization | 46,037 um2, 48.02% at the floorplan, 50.61% routed (macros and logic cells over the core area, without taps, end caps and fill) | recovery, `signoff` goals; own check utilization |
-| Cells | requirements' estimate about 48,000; planned 122,568 after trial synthesis; size check at most 144,000 (1.5 times the specification's 96,000) | 122,894 synthesized (117,614 without buffers and ties), 123,614 routed | recovery, `signoff` size (the plan, section Cell count) |
-| Layers | M1-M7 signal, M8-M9 power | no signal above M7; supplies on the M1 and M2 rails and M8-M9 | recovery, `signoff` routing |
-| Static IR drop | 2.5% per rail | 0.559% VDD, 0.781% VSS at TT on the workload's power | recovery, `signoff` ir |
-| SLVT share | at most 25% of cells | 0.87% | recovery, own check vt_share |
-| Idle power | at most 15% of full load | 1.25% at TT (0.501 of 40.166 mW of standard-cell power), 5.81% at SS | recovery, `make power` and own check idle_power |
-| Power, workload | reported | 69.36 mW at TT, macros' Liberty and stated powers included | recovery, `signoff` power |
-| Electrical | 320 ps slew, Liberty capacitance | no pin over either limit (worst slew 284.9 ps) | recovery, `signoff` electrical |
-| DRC, LVS | clean | no marker beyond the 15 classes that stock blocks break (26,484 there), on 101 of 504 windows; LVS clean, SRAMs as black boxes | recovery, `signoff` drc, lvs |
-| Bench, coverage, mutants | pass | 12 runs pass on the RTL, and on the synthesized and final netlists; coverage and mutants pass | recovery, `signoff` bench, gatesim, coverage, mutants |
-| Equivalence | final netlist equals the synthesized one and the RTL | proved, with `scan_en` at 0 | recovery, `signoff` equiv, rtl |
-| Scan | 8 chains balanced within one flop | 8 chains of 651 or 652 flops, each shifted through | recovery, own check scan_shift |
+| Clock, func mode | 1,111 ps at SS with OCV | setup WNS +88.8 ps at SS, +196.6 ps at TT, +218.6 ps at FF, no endpoint missing, on extracted parasitics | reserve, `signoff` slack |
+| Hold, every corner and mode | no violation, with at least 5 ps kept for flat timing at the top | +26.6 ps at SS, +16.7 ps at TT, +9.1 ps at FF (func and shift) | reserve, `signoff` slack |
+| Shift mode, 100 MHz | met | setup +7.676 ns at SS; hold as func | reserve, `signoff` slack |
+| ACS loop | single cycle, no exception | single cycle, +22.0 ps at SS at 1,000 ps | reserve, final stage report |
+| ACS loop skew | within the budgets of the plan, section 1 GHz grade: 30 ps at SS (setup), 28.9 ps at FF (hold) | 21.9 ps at SS, 15.8 ps at FF | reserve, own check clock_skew |
+| Port registers | within 5% of the period of the mean | worst 30.5 ps from the mean | reserve, `signoff` clocks |
+| Clock-pin slew | 60 ps at TT | 29.1 ps, on 5,257 register clock pins | reserve, `signoff` clocks |
+| Pin plan | fixed edge, layer and position for every signal pin, buses in index order, records alone on the abutted west edge | 119 of 119 pins on the plan in the final layout and in the LEF | reserve, own checks check_floorplan and views_check |
+| Pulse records in | input 445 ps, ready out 500 ps | in the SDC; port paths timed by sign-off (worst port path figures in the integration notes are run recovery's) | reserve, `signoff` slack |
+| Base calls out | output 610 ps, ready in 555 ps | in the SDC; worst `call_valid`, `call_data` path +155.7 ps at SS (`rst_n` to `call_valid`); worst `call_ready` path +17.7 ps at 1,000 ps in the final stage report | reserve, `signoff` slack, final stage report |
+| Timing views | never more optimistic than flat timing beyond a stated tolerance (2 ps), func and shift | setup and hold of every timed port within -0.35 to +0.65 ps of flat at SS, TT and FF, in func (117 ports) and in shift (118 ports) | reserve, views check |
+| Delivered SDC | port slacks of the sign-off SDC within 1 ps, every corner and mode | within 0.00 ps, same reference register as sign-off | reserve, views check (after 930ad98) |
+| Hold buffers on scan hops | fewer than 10% of run handoff's 1,764 | 54 (3.1%) | reserve, `checks/cell_purpose.py` |
+| Standard-cell area and power | lower than run handoff's (14,762 um2, 40.215 mW at full load and TT) | 14,477 um2, 39.969 mW | reserve, `signoff` size, `make power` |
+| Throughput | at least 0.85 new pulses per cycle | 0.8716, on the RTL and on the final netlist | reserve, `signoff` bench; `make power` |
+| Response wait | a read answered while calls flow (the interface specification, section Ordering) | at n = 0, worst 10 words and 12 cycles against the bounds of 19 and 14 | `make smoke`, response-wait bench |
+| Outline | 270.648 x 170.100 um (46,030 to 46,045 um2), 48% starting utilization | 46,037 um2, 47.56% at the floorplan, 50.25% routed (macros and logic cells over the core area, without taps, end caps and fill) | reserve, `signoff` goals; own check utilization |
+| Cells | requirements' estimate about 48,000; planned 122,568 after trial synthesis; size check at most 144,000 (1.5 times the specification's 96,000) | 122,133 synthesized (116,867 without buffers and ties), 123,868 routed | reserve, `signoff` size (the plan, section Cell count) |
+| Layers | M1-M7 signal, M8-M9 power | no signal above M7; supplies on the M1 and M2 rails and M8-M9 | reserve, `signoff` routing |
+| Static IR drop | 2.5% per rail | 0.563% VDD, 0.639% VSS at TT on the workload's power | reserve, `signoff` ir |
+| SLVT share | at most 25% of cells | 4.87% | reserve, own check vt_share |
+| Idle power | at most 15% of full load | 1.40% at TT (0.559 of 39.969 mW of standard-cell power), 6.89% at SS | reserve, `make power` and own check idle_power |
+| Power, workload | reported | 69.14 mW at TT, macros' Liberty and stated powers included | reserve, `signoff` power |
+| Electrical | 320 ps slew, Liberty capacitance | no pin over either limit (worst slew 290.4 ps) | reserve, `signoff` electrical |
+| DRC, LVS | clean | no marker beyond the 12 rules that stock blocks break (26,895 there), on 101 of 504 windows; LVS clean, SRAMs as black boxes | reserve, `signoff` drc, lvs |
+| Bench, coverage, mutants | pass | 12 runs pass on the RTL, and on the synthesized and final netlists; coverage and mutants pass | reserve, `signoff` bench, gatesim, coverage, mutants |
+| Equivalence | final netlist equals the synthesized one and the RTL | proved, with `scan_en` at 0 | reserve, `signoff` equiv, rtl |
+| Scan | 8 chains balanced within one flop | 8 chains of 657 or 658 flops, each shifted through | reserve, own check scan_shift |
 
 `METRIC_WIDTH` is 11, the narrower of the accepted widths, because it comes
 nearer the planned cell count. The candidate spread of 1,020 still fits the
 modulo compare at 11 bits, and the `spread` case drives it.
 
+## Egress
+
+Configuration reads are answered on the call stream. A waiting response goes
+out after at most one call, except while a traceback reads the last six
+positions of its burst, when the bank turn counts on the egress room and new
+responses are held. A response that waits outside such a hold reserves its
+two slots, so the room leaves them out and the response goes at the next free
+slot. The interface specification, section Ordering, bounds the wait: at
+most 19 + 15n words after the read, whatever `call_ready` does, and 14 + 11n
+cycles with `call_ready` high, where n is the number of earlier responses
+still waiting. `tests/smoke/response_wait_tb.sv` checks both on long and
+short bursts at full, alternate and random `call_ready` (`make smoke`, also in
+`make check`). The egress change is `rtl/bc_egress.sv` in commit 0d0929d.
+
 ## 1 GHz grade
 
 The 1 GHz grade closes the same block at 1,000 ps at SS, with every other
-target of release 1.2 kept (the plan, section 1 GHz grade, which derives the
-budgets; the design review, rows 18 to 25). It is not signed off yet. These
-changes are on main, each with the path that called for it (runs in
-`runs/grade_1ghz.rst`):
+target kept (the plan, section 1 GHz grade, which derives the budgets; the
+design review, rows 18 to 25). The flow's SDC and synthesis run at 1,000 ps,
+and `signoff run signoff/basecaller.toml -D period_ps=1000` times a database
+there. It is not closed: the database of run reserve misses setup at SS by
+22.2 ps at 1,000 ps (40 of 11,610 endpoints, 262.4 ps in all, hold +9.1 ps,
+run reserve_1000). The five worst paths run from the synchronous reset's
+register `u_ingress/rst_q` at the west edge through nine buffers across the
+die to the traceback's reset flops by the east pins. Every path group of the
+plan meets 1,000 ps in the final stage report (ACS loop +22.0, partial sum
++22.6, P3 penalty +21.5, to SRAMs +12.3, from inputs +17.7, to outputs
++44.7 ps). Copies of the reset register by region are the next fix, and they
+are not made yet. These changes for the grade are on main, each with the path
+that called for it (runs in `runs/grade_1ghz.rst`):
 
 - The pipeline strobes that fanned out from one register across the die have
   copies: the partial-sum load, step and load per quarter of the ACS array,
@@ -107,43 +128,25 @@ changes are on main, each with the path that called for it (runs in
 - The loop skew budgets are fixed at 30 ps at SS and 28.9 ps at FF, and the
   scan ports keep 222.2 ps in `func`.
 
-| Run | Stage | Setup WNS at SS | Loop | SLVT |
+| Run | Stage | Setup WNS at SS at 1,000 ps | Loop | SLVT |
 |---|---|---|---|---|
 | recovery_1000 (release 1.2 at 1,000 ps) | final | -89.2 ps | -57.6 ps | 0.9% |
 | base_1ghz | tree | -113.5 ps | +4.4 ps | 3.2% |
 | place_margin | global route | -42.6 ps | +14.2 ps | 4.0% |
 | gates_1ghz | tree | -0.2 ps | +5.1 ps | 3.9% |
-| gates_1ghz | global route | +10.0 ps (the stage's own estimate -6.1 ps) | +15.0 ps | 4.9% |
 | gates_1ghz | ECO repair on the extracted routed database | -12.8 ps before, +0.6 ps after | | |
-
-Run gates_1ghz (commit 65f4b18) met setup at global route by the stage
-report (+10.0 ps at SS, no overflow, loop skew 25.1 ps at SS and 17.6 ps at
-FF), routed with no violation, and its ECO repaired the extracted routed
-database from -12.8 ps (29 endpoints) to +0.6 ps at SS, with hold met at FF.
-The ECO's route of the touched nets, the final database and sign-off did not
-finish in that run. The record slices came after it. Open for this grade:
-
-- The worst path at global route runs from the egress room through the
-  traceback's admission into the ingress at the west edge (+10.0 ps in run
-  gates_1ghz, -42.6 ps in run place_margin), where repair had buffered the
-  record register's load enable as a chain of a dozen buffers (295 ps in run
-  place_margin). Gain buffering at placement made setup worse (run
-  gain_buffer). The record register now loads in four slices with an enable
-  each, which removed the chain (run record_slices: +7.1 ps placed, -2.4 ps
-  at global route by the stage's own estimate against -6.1 ps in run
-  gates_1ghz); its detailed route has not run.
-- No clean `make signoff` of the grade has passed yet, so the sign-off
-  verdict, the hand-off views at 1,000 ps, the power at 1 GHz, the 900 MHz
-  figures of the same layout (`signoff run signoff/basecaller.toml --only
-  timing -D period_ps=1111 --out ...` and `make power POWER_PERIOD_NS=1.111`)
-  and the release runs are still to come.
+| reserve | tree | -0.8 ps | | 4.1% |
+| reserve | ECO repair on the extracted routed database | -52.7 ps before, +0.3 ps after | | |
+| reserve_1000 | final, sign-off | -22.2 ps | +22.0 ps | 4.9% |
 
 ## Release 1.2
 
 Release 1.2 is commit 8ba13a1, whose one `make signoff` in a fresh clone with
-an empty build folder built the final database of run `recovery` (see above).
-The commits after it add the records and the documents and change no input
-of a flow stage or a view. It changes the following from 1.1, with the RTL,
+an empty build folder built the final database of run `recovery`
+(`runs/recovery.rst`, 208 minutes on 8 threads, SIGNOFF PASS at 1,111 ps with
++21.8 ps of setup at SS). The commits after it add the records and the
+documents and change no input of a flow stage or a view. To build release
+1.2, check out 8ba13a1 and run `make signoff` there. It changes the following from 1.1, with the RTL,
 the outline and the pin plan unchanged:
 
 - After the clock tree, each scan chain is stitched again in a new order,
@@ -332,20 +335,30 @@ and bench), and the integration notes for placing the block at the chip top.
 
 ## Open items
 
-Main's `signoff/pending` holds the setup miss of the 1 GHz grade at SS, with
-the best figure of its trials (section 1 GHz grade). Release 1.2 at 8ba13a1
-has an empty pending list, and every target of the table above is met there.
-The weaknesses that are known stand in the record of run recovery, section
-Not done and weak points, and in `runs/grade_1ghz.rst`. In short:
+`signoff/pending` is empty: sign-off at 1,111 ps passes on the database of
+run reserve. The 1 GHz grade is open, 22.2 ps short at SS on the reset tree
+(section 1 GHz grade). No release has been cut from run reserve, so
+`--release`, a fresh clone's `make views` from its database and the
+integration notes' figures are still those of release 1.2 (run recovery),
+while the ports, pins, outline and budgets are unchanged. `make views` ran
+once in the run, before the views check's reference SDC was mended, and only
+the check ran again. The known weaknesses are in the records of runs
+recovery and reserve and in `runs/grade_1ghz.rst`. In short:
 
 - The power saving of release 1.2 is small (0.049 mW at TT), because the
   removed hold buffers toggled little. The largest inserted group, the slew,
   capacitance and fanout repair of placement (4,122 buffers, 1,010 um2, 5.6
-  mW at TT), is untouched. At 1,000 ps the same repair builds chains of a
-  dozen buffers on the record register's load enable, which sit on the
-  grade's worst paths.
-- The thinnest hold margin of release 1.2 is a scan hop at FF, +9.7 ps, which
-  the ECO repairs to its class margin of 9 ps. The thinnest port margin is
+  mW at TT), is untouched; in run reserve it is 3,921 buffers, 929 um2 and
+  5.4 mW. It buffers the synchronous reset across the die in nine stages,
+  the worst path at 1,000 ps (run reserve_1000).
+- The layout of run reserve was made at 1,000 ps, so it carries 4.87% SLVT
+  cells, against 0.87% in release 1.2, and its idle ratio at SS is 6.89%
+  (5.81% in release 1.2).
+- The response-wait bounds of the interface specification are derived in the
+  plan, section Configuration, and checked by simulation on the streams of
+  the response-wait bench. No formal proof covers them.
+- The thinnest hold margin is a scan hop at FF, +9.1 ps in run reserve (+9.7
+  ps in release 1.2), which the ECO repairs to its class margin of 9 ps. The thinnest port margin is
   the hold of `scan_in` at FF, +13.6 ps.
 - The Liberty views take the block's clock tree into every arc, so the top
   must set the block cell's derate to 1.0, and the three SPEF views are one
