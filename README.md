@@ -51,8 +51,8 @@ These are the targets at 900 MHz and the figures of run reserve. Each figure nam
 | Port registers | within 5% of the period of the mean | worst 30.5 ps from the mean | reserve, `signoff` clocks |
 | Clock-pin slew | 60 ps at TT | 29.1 ps, on 5,257 register clock pins | reserve, `signoff` clocks |
 | Pin plan | fixed edge, layer and position for every signal pin, buses in index order, records alone on the abutted west edge | 119 of 119 pins on the plan in the final layout and in the LEF | reserve, own checks check_floorplan and views_check |
-| Pulse records in | input 445 ps, ready out 500 ps | in the SDC; port paths timed by sign-off (worst port path figures in the integration notes are run recovery's) | reserve, `signoff` slack |
-| Base calls out | output 610 ps, ready in 555 ps | in the SDC; worst `call_valid`, `call_data` path +155.7 ps at SS (`rst_n` to `call_valid`); worst `call_ready` path +17.7 ps at 1,000 ps in the final stage report | reserve, `signoff` slack, final stage report |
+| Pulse records in | input 445 ps, ready out 500 ps | in the SDC; worst `rec_valid`, `rec_data` path +142.6 ps (`rec_valid` to the ingress gate's enable) and worst `rec_ready` path +168.7 ps (`rst_n` to `rec_ready`) at SS | reserve, the sign-off SDC on the final SPEF |
+| Base calls out | output 610 ps, ready in 555 ps | in the SDC; worst `call_ready` path +128.7 ps and worst `call_valid`, `call_data` path +155.7 ps (`rst_n` to `call_valid`) at SS | reserve, the sign-off SDC on the final SPEF; `signoff` slack |
 | Timing views | never more optimistic than flat timing beyond a stated tolerance (2 ps), func and shift | setup and hold of every timed port within -0.35 to +0.65 ps of flat at SS, TT and FF, in func (117 ports) and in shift (118 ports) | reserve, views check |
 | Delivered SDC | port slacks of the sign-off SDC within 1 ps, every corner and mode | within 0.00 ps, same reference register as sign-off | reserve, views check (after 930ad98) |
 | Hold buffers on scan hops | fewer than 10% of run handoff's 1,764 | 54 (3.1%) | reserve, `checks/cell_purpose.py` |
