@@ -108,6 +108,15 @@ Bench, new pulses per cycle             0.8716               0.8716
 Views check                             84 of 84             84 of 84 (after 930ad98)
 ======================================= ==================== ====================
 
+The worst path of each port group at SS comes from an OpenROAD session on
+``final.odb`` with ``6_final.spef``, the sign-off SDC read with
+``CLOCK_PERIOD_PS`` at 1111, and ``find_timing_paths`` from or to the ports::
+
+    port rec_in slack 142.6 from rec_valid to u_ingress_gate/u_cell/ENA
+    port rec_ready slack 168.7 from rst_n to rec_ready
+    port call_ready slack 128.7 from call_ready to u_egress/skid_data[12]$_DFFE_PP_/D
+    port call_out slack 155.7 from rst_n to call_valid
+
 The standard-cell power at SS and the idle power grew with the SLVT cells
 that the 1,000 ps flow placed (leakage at SS). Inserted cells by purpose at
 TT, from ``make cell-purpose``:
