@@ -30,7 +30,12 @@ The views check beside it failed 3 of 84 items, because it read its sign-off
 reference SDC at the SDC's default of 1,000 ps while the delivered SDC was at
 1,111 ps (117 of 234 func port paths 111 ps apart). Commit 930ad98 gives the
 reference the specification's period. The check alone, run again on the same
-views, passed 84 of 84. ``make views`` itself was not run again.
+views, passed 84 of 84, and then ``make views`` of e91b2b5 in the same build
+folder wrote every view again and its check passed 84 of 84 (32 minutes)::
+
+    views_check: PASS SDC func SS against sign-off: 234 port paths, 0 differ by more than 1 ps, 0 timed on one side only; largest +0.00 ps at call_data[0] setup (sign-off +237.5, delivered +237.5)
+    views_check: finished in 432 s
+    84 passed, 0 failed
 
 Stages
 ------
@@ -105,7 +110,7 @@ Power on the workload (sign-off, TT)    69.36 mW             69.14 mW
 Static IR drop VDD / VSS                0.559 / 0.781%       0.563 / 0.639%
 Worst slew (limit 320 ps)               284.9 ps             290.4 ps
 Bench, new pulses per cycle             0.8716               0.8716
-Views check                             84 of 84             84 of 84 (after 930ad98)
+Views check                             84 of 84             84 of 84 (``make views`` of e91b2b5)
 ======================================= ==================== ====================
 
 The worst path of each port group at SS comes from an OpenROAD session on
@@ -143,4 +148,3 @@ Not done
 - The integration notes still give the figures of run recovery. Ports, pins,
   outline and budgets are unchanged, and the figures of this database are in
   this record and in the README.
-- ``make views`` ran once, before 930ad98; only its check ran again.

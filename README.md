@@ -23,9 +23,10 @@ showed -22.2 ps. Commit 7d30863 set sign-off to 1,111 ps without changing an
 input of any flow stage, and `make signoff SIGNOFF_FLAGS=--record` of that
 commit, in a copy of the run's build folder, found every stage up to date and
 printed SIGNOFF PASS (28 checks passed, 6 not applicable) in both modes at SS,
-TT and FF. The seven own checks passed beside it, and the views check passed
-84 of 84 once commit 930ad98 had mended its reference SDC (it had failed 3
-items, see the record). Every figure in the table below comes from that
+TT and FF. The seven own checks passed beside it. The views check failed 3
+items there, because it read its reference SDC at the flow's 1,000 ps, and
+after commit 930ad98 had mended that, `make views` in the same build folder
+wrote every view again and its check passed 84 of 84. Every figure in the table below comes from that
 database unless another run is named, and the picture above was drawn from
 it by `make picture`. No release has been cut from it: `--release` and a new
 user's try have not run.
@@ -54,7 +55,7 @@ These are the targets at 900 MHz and the figures of run reserve. Each figure nam
 | Pulse records in | input 445 ps, ready out 500 ps | in the SDC; worst `rec_valid`, `rec_data` path +142.6 ps (`rec_valid` to the ingress gate's enable) and worst `rec_ready` path +168.7 ps (`rst_n` to `rec_ready`) at SS | reserve, the sign-off SDC on the final SPEF |
 | Base calls out | output 610 ps, ready in 555 ps | in the SDC; worst `call_ready` path +128.7 ps and worst `call_valid`, `call_data` path +155.7 ps (`rst_n` to `call_valid`) at SS | reserve, the sign-off SDC on the final SPEF; `signoff` slack |
 | Timing views | never more optimistic than flat timing beyond a stated tolerance (2 ps), func and shift | setup and hold of every timed port within -0.35 to +0.65 ps of flat at SS, TT and FF, in func (117 ports) and in shift (118 ports) | reserve, views check |
-| Delivered SDC | port slacks of the sign-off SDC within 1 ps, every corner and mode | within 0.00 ps, same reference register as sign-off | reserve, views check (after 930ad98) |
+| Delivered SDC | port slacks of the sign-off SDC within 1 ps, every corner and mode | within 0.00 ps, same reference register as sign-off | reserve, views check |
 | Hold buffers on scan hops | fewer than 10% of run handoff's 1,764 | 54 (3.1%) | reserve, `checks/cell_purpose.py` |
 | Standard-cell area and power | lower than run handoff's (14,762 um2, 40.215 mW at full load and TT) | 14,477 um2, 39.969 mW | reserve, `signoff` size, `make power` |
 | Throughput | at least 0.85 new pulses per cycle | 0.8716, on the RTL and on the final netlist | reserve, `signoff` bench; `make power` |
@@ -340,9 +341,7 @@ run reserve. The 1 GHz grade is open, 22.2 ps short at SS on the reset tree
 (section 1 GHz grade). No release has been cut from run reserve, so
 `--release`, a fresh clone's `make views` from its database and the
 integration notes' figures are still those of release 1.2 (run recovery),
-while the ports, pins, outline and budgets are unchanged. `make views` ran
-once in the run, before the views check's reference SDC was mended, and only
-the check ran again. The known weaknesses are in the records of runs
+while the ports, pins, outline and budgets are unchanged. The known weaknesses are in the records of runs
 recovery and reserve and in `runs/grade_1ghz.rst`. In short:
 
 - The power saving of release 1.2 is small (0.049 mW at TT), because the
