@@ -300,8 +300,7 @@ cycles.
        (``control`` bit 0 = 1, P1, P2, P3 and the error counters = 0)
      - The emission tables ``E_wa`` and ``E_ipd``, except a table write still
        inside the block when ``rst_n`` falls. A write is inside until 8
-       cycles after every record accepted before it has left the record
-       buffer.
+       cycles after the first later cycle in which ``rec_ready`` is high.
 
 The emission tables are unknown after power-up, so configuration records in
 the record stream must write them before the first pulse. A response whose

@@ -301,15 +301,15 @@ Reset and a transfer on either stream            No transfer while ``rst_n`` is 
 Calls of different bursts never interleave. Within a burst they come out in
 falling position order.
 
-A waiting response goes out after at most one call, except while a traceback
-reads the last six positions of its burst. New responses are held then, and
-the calls of that traceback go first (at most 12). Take the first cycle after
-a read's transfer in which ``rec_ready`` is high, and let n be the number of
-earlier responses whose second word has not been transferred by then (at most
-three). After that cycle, at most 19 + 15n words are transferred ahead of the
-first word of the read's response, whatever ``call_ready`` does. With
-``call_ready`` high from the read's transfer on, that first word is
-transferred at most 14 + 11n cycles after that cycle.
+A waiting response goes out after at most one call. One that begins to wait
+while a traceback reads the last six positions of its burst is held until that
+traceback finishes (at most 12 calls), and then goes out after at most one
+call. Take the first cycle after a read's transfer in which ``rec_ready`` is
+high, and let n be the number of earlier responses whose second word has not
+been transferred by then (at most three). After that cycle, at most 19 + 15n
+words are transferred ahead of the first word of the read's response, whatever
+``call_ready`` does. With ``call_ready`` high from the read's transfer on,
+that first word is transferred at most 14 + 11n cycles after that cycle.
 
 Reset
 -----

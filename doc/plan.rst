@@ -294,9 +294,9 @@ the bank is free, which is the case when either holds:
 
 Only one burst at a time may be admitted to a bank under traceback. While a
 burst admitted this way waits for that traceback to finish, or traceback is in
-its last six reads, egress holds back new responses, so that they cannot take
-the room counted for calls. A stopped ``call_ready`` stalls traceback, and
-through this rule the next-but-one burst at D.
+its last six reads, egress holds back the responses that begin to wait then,
+so that they cannot take the room counted for calls. A stopped ``call_ready``
+stalls traceback, and through this rule the next-but-one burst at D.
 
 Throughput
 ~~~~~~~~~~

@@ -80,16 +80,18 @@ modulo compare at 11 bits, and the `spread` case drives it.
 ## Egress
 
 Configuration reads are answered on the call stream. A waiting response goes
-out after at most one call, except while a traceback reads the last six
-positions of its burst, when the bank turn counts on the egress room and new
-responses are held. A response that waits outside such a hold reserves its
-two slots, so the room leaves them out and the response goes at the next free
-slot. The interface specification, section Ordering, bounds the wait: at
-most 19 + 15n words after the read, whatever `call_ready` does, and 14 + 11n
-cycles with `call_ready` high, where n is the number of earlier responses
-still waiting. `tests/smoke/response_wait_tb.sv` checks both on long and
-short bursts at full, alternate and random `call_ready` (`make smoke`, also in
-`make check`). The egress change is `rtl/bc_egress.sv` in commit 0d0929d.
+out after at most one call. One that begins to wait while a traceback reads
+the last six positions of its burst, when the bank turn counts on the egress
+room, is held until that traceback finishes (at most 12 calls), and then goes
+out after at most one call. A response that begins to wait outside such a hold
+reserves its two slots, so the room leaves them out and the response goes at
+the next free slot, hold or not. The interface specification, section
+Ordering, bounds the wait: at most 19 + 15n words after the read, whatever
+`call_ready` does, and 14 + 11n cycles with `call_ready` high, where n is the
+number of earlier responses still waiting. `tests/smoke/response_wait_tb.sv`
+checks both on long and short bursts at full, alternate and random
+`call_ready` (`make smoke`, also in `make check`). The egress change is
+`rtl/bc_egress.sv` in commit 0d0929d.
 
 ## 1 GHz grade
 
